@@ -9,7 +9,7 @@ VT_LIST   := LVT RVT SLVT
 TOOLS     := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
 STAGE     := python3 flow/scripts/stage.py
 
-.PHONY: tech lane-synth lane-floorplan lane-place lane-cts lane-route lane-finish lane-views lane-early
+.PHONY: tech lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-eco lane-finish lane-views lane-early
 
 # ==========================================================================
 # Technology set-up
@@ -31,13 +31,15 @@ LANE_COMMON  := flow/rdo_lane/config.mk constraints/rdo_lane_func.sdc $(TECH)/la
 
 # One ORFS stage, run only when the content hash of its inputs has changed:
 # stage, ORFS target, previous stage, don't-use list, further inputs,
-# threads. The do- targets keep ORFS from judging earlier stages again by
-# date. Placement stages use 4 threads, the clock tree, routing and finish 8.
+# threads, and an optional shell command that completes the stage. The do-
+# targets keep ORFS from judging earlier stages again by date. Placement
+# stages use 4 threads, the clock tree, routing and finish 8.
 define lane_stage
 	$(STAGE) begin $(1) --design rdo_lane --work $(LANE_WORK) --previous "$(3)" \
 	    --salt "$(TOOLS) $$(cat $(TECH)/$(4))" $(LANE_COMMON) $(TECH)/$(4) $(5) || \
 	{ test $$? -eq 3 && \
 	  $(LANE_ORFS) NUM_CORES=$(6) DONT_USE_CELLS="$$(cat $(TECH)/$(4))" $(2) && \
+	  $(if $(7),$(7) && ) \
 	  $(STAGE) end $(1) --design rdo_lane --work $(LANE_WORK); }
 endef
 
@@ -65,11 +67,23 @@ lane-cts: lane-place
 	$(call lane_stage,cts,do-cts,place,dont_use.txt,flow/rdo_lane/cts.mk flow/rdo_lane/pre_cts.tcl flow/rdo_lane/keepout_rows.tcl flow/rdo_lane/keepout_clear.tcl flow/rdo_lane/post_cts.tcl flow/scripts/post_cts.tcl $(TECH)/clock_buffers.txt,8)
 	$(call lane_report,4_cts)
 
-lane-route: lane-cts
-	$(call lane_stage,route,do-route,cts,dont_use.txt,flow/rdo_lane/finish.mk flow/rdo_lane/pre_grt.tcl flow/rdo_lane/channel_clear.tcl flow/rdo_lane/keepout_clear.tcl flow/rdo_lane/pre_fill.tcl flow/scripts/eco_route.tcl,8)
+# Global route and its repair, judged before detailed routing
+lane-grt: lane-cts
+	$(call lane_stage,grt,do-5_1_grt,cts,dont_use.txt,flow/rdo_lane/finish.mk flow/rdo_lane/pre_grt.tcl flow/rdo_lane/channel_clear.tcl flow/rdo_lane/keepout_clear.tcl,8)
 
-lane-finish: lane-route
-	$(call lane_stage,finish,do-finish do-gds,route,dont_use.txt,flow/rdo_lane/finish.mk flow/rdo_lane/final_report.tcl,8)
+# Detailed routing. The router's database is kept as 5_2_drt.odb, so that
+# the ECO stage after it can run again without routing again.
+lane-route: lane-grt
+	$(call lane_stage,drt,do-5_2_route,grt,dont_use.txt,flow/rdo_lane/finish.mk,8,mv $(LANE_RESULTS)/5_2_route.odb $(LANE_RESULTS)/5_2_drt.odb)
+
+# Timing and slew ECO on the routed database (scripted stage), then the
+# fillers. The ECO writes 5_2_route.odb, which the fill step reads. ORFS
+# 'run' pipes through tee, so success is judged by the script's own mark.
+lane-eco: lane-route
+	$(call lane_stage,eco,run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_eco,drt,dont_use.txt,flow/rdo_lane/finish.mk flow/scripts/eco_stage.tcl flow/scripts/eco_route.tcl flow/rdo_lane/pre_fill.tcl,8,test -f $(LANE_RESULTS)/5_2_eco.ok && $(LANE_ORFS) NUM_CORES=8 do-5_3_fillcell do-5_route do-5_route.sdc)
+
+lane-finish: lane-eco
+	$(call lane_stage,finish,do-finish do-gds,eco,dont_use.txt,flow/rdo_lane/finish.mk flow/rdo_lane/final_report.tcl,8)
 
 # Hand-off views for the top, one session per corner, from the routed and
 # extracted lane. RDO_VIEWS takes the clock's driver out of the SDC.

@@ -5,9 +5,11 @@
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/rdo_lane/pre_grt.tcl
 export RDO_CHANNEL_CLEAR    = $(PROJECT_ROOT)/flow/rdo_lane/channel_clear.tcl
 
-# Timing ECO on the routed database, before the fillers go in
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/eco_route.tcl
-export RDO_ECO_ROUNDS = 1
+# Timing and slew ECO on the routed database, a stage of its own
+# (flow/scripts/eco_stage.tcl) before the fillers go in. The second round
+# extracts the first round's result and repairs only if it fails, since
+# the buffers of a slew split add delay to the far loads.
+export RDO_ECO_ROUNDS = 2
 
 # Detailed routing stops after 20 iterations, so that a stage that does
 # not converge still ends with a database. Violations that remain are

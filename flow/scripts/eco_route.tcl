@@ -1,21 +1,26 @@
 # ==========================================================================
-# eco_route.tcl : timing ECO on the routed database (POST_DETAIL_ROUTE_TCL)
+# eco_route.tcl : timing and slew ECO on a routed database
 # ==========================================================================
-
-# After detailed routing the database is extracted with the kit's OpenRCX
-# rules, as sign-off extracts it, and timed at every loaded corner. If setup
-# or hold fails, or a slew or capacitance limit, the last violations are
-# repaired in place: repair_design and repair_timing
-# with the extracted parasitics, legalization of the new and changed cells
-# only, the wires of every net whose pins changed are removed, and the
-# global and detailed routers route those nets again. At most
+# Sourced by the lane's ECO stage (flow/scripts/eco_stage.tcl) and by the
+# top's POST_DETAIL_ROUTE_TCL.
+#
+# The routed database is extracted with the kit's OpenRCX rules, as
+# sign-off extracts it, and timed at every loaded corner. If setup or hold
+# fails, or a slew or capacitance limit, the last violations are repaired
+# in place: pins over the slew limit in the extracted timing get a buffer
+# for the far part of their net, repair_design treats what it sees, and
+# repair_timing repairs setup and hold with the extracted parasitics. New
+# and changed cells alone are legalized, the wires of every net whose pins
+# changed are removed, and the global and detailed routers route those
+# nets again. A round whose repairs change nothing routes nothing. At most
 # RDO_ECO_ROUNDS rounds (default 2) are run. A round that leaves the design
-# unrouted stops the flow.
+# unrouted stops the flow. RDO_ECO_DRY=1 stops after the first round's
+# repairs, before any routing, to try the repairs on a routed database.
 
 set eco_rounds [expr {[info exists ::env(RDO_ECO_ROUNDS)] ? $::env(RDO_ECO_ROUNDS) : 2}]
 set eco_hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 set eco_block [ord::get_db_block]
-set eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+set eco_spef $::env(RESULTS_DIR)/5_2_eco.spef
 
 # Extraction runs in a session of its own, on a copy of the database:
 # extract_parasitics drops the router's patches from the database that it
@@ -75,6 +80,108 @@ proc eco_touched_nets {block before} {
     return [dict values $nets]
 }
 
+# Pins over their slew limit in the present (extracted) timing, as a dict
+# net name -> pins. report_check_types is parsed line by line; a line that
+# is neither a header nor a violation stops the ECO.
+proc eco_slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 4
+    set text [sta::redirect_string_end]
+    set by_net [dict create]
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*" $line] || [regexp {^-+$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin_name]} {
+            error "unparsed line in the slew report: '$line'"
+        }
+        set pin [get_pins $pin_name]
+        set net [get_nets -of_objects $pin]
+        set net_name [get_full_name $net]
+        if {![dict exists $by_net $net_name] || $pin_name ni [dict get $by_net $net_name]} {
+            dict lappend by_net $net_name $pin_name
+        }
+    }
+    return $by_net
+}
+
+proc eco_pin_xy {block pin_name} {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        error "no instance pin $pin_name in the database"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# The router's wires make the far end of a long net slower than any
+# estimate that the repair can read (repair_design has no extracted
+# parasitics: EST-0027). For each net with load pins over the limit, the
+# loads nearer to the violators' centroid than to the driver get a buffer
+# of their own, placed at their centroid. A violating driver pin is left to
+# repair_design.
+proc eco_split_slew {block} {
+    set count 0
+    dict for {net_name pins} [eco_slew_violators] {
+        set net [get_nets $net_name]
+        set drivers [get_pins -of_objects $net -filter "direction==output"]
+        set loads [get_pins -of_objects $net -filter "direction==input"]
+        if {[llength $drivers] != 1} {
+            utl::warn FLW 985 "ECO slew: net $net_name has [llength $drivers] drivers, not split"
+            continue
+        }
+        set far_pins {}
+        foreach pin_name $pins {
+            if {[get_property [get_pins $pin_name] direction] eq "input"} {
+                lappend far_pins $pin_name
+            }
+        }
+        if {[llength $far_pins] == 0} continue
+        lassign [eco_pin_xy $block [get_full_name $drivers]] dx dy
+        set cx 0.0
+        set cy 0.0
+        foreach pin_name $far_pins {
+            lassign [eco_pin_xy $block $pin_name] x y
+            set cx [expr {$cx + $x / [llength $far_pins]}]
+            set cy [expr {$cy + $y / [llength $far_pins]}]
+        }
+        set group {}
+        set gx 0.0
+        set gy 0.0
+        foreach load $loads {
+            set load_name [get_full_name $load]
+            lassign [eco_pin_xy $block $load_name] x y
+            set to_far [expr {abs($x - $cx) + abs($y - $cy)}]
+            set to_driver [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$load_name in $far_pins || $to_far < $to_driver} {
+                lappend group $load
+                set gx [expr {$gx + $x}]
+                set gy [expr {$gy + $y}]
+            }
+        }
+        if {[llength $group] == [llength $loads]} {
+            utl::warn FLW 986 "ECO slew: every load of $net_name is far, not split"
+            continue
+        }
+        set gx [expr {$gx / [llength $group]}]
+        set gy [expr {$gy / [llength $group]}]
+        set cell [expr {[llength $group] <= 16 ? "BUFx6f_ASAP7_75t_L" : "BUFx10_ASAP7_75t_L"}]
+        incr count
+        insert_buffer -buffer_cell $cell -net $net -load_pins $group -location [list $gx $gy] \
+            -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+        utl::info FLW 987 [format "ECO slew: %s, %d of %d loads behind %s at (%.1f, %.1f)" \
+            $net_name [llength $group] [llength $loads] $cell $gx $gy]
+    }
+    return $count
+}
+
 # The repair keeps to the flow's cell lists.
 if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
     set_dont_use $::env(DONT_USE_CELLS)
@@ -101,11 +208,18 @@ proc eco_run {block rounds hold_margin spef drt_args} {
         global_route -start_incremental
         # Slew and capacitance first: L9's routed lane kept 48 pins over the
         # 0.32 ns slew limit at SS, which the repair at global route had met
-        # with its estimated wires.
+        # with its estimated wires, and L11's 38, of which repair_design found
+        # 2 (it reads no extracted parasitics).
+        if {$slews > 0} {
+            set split [eco_split_slew $block]
+            utl::info FLW 988 "ECO round $round: $split nets split for slew"
+        }
         if {$slews > 0 || $caps > 0} {
             repair_design
         }
-        repair_timing -setup_margin 0 -hold_margin $hold_margin -repair_tns 100
+        if {$setup < 0 || $hold < 0} {
+            repair_timing -setup_margin 0 -hold_margin $hold_margin -repair_tns 100
+        }
         # Only new and changed cells may move.
         set locked {}
         foreach inst [$block getInsts] {
@@ -133,7 +247,15 @@ proc eco_run {block rounds hold_margin spef drt_args} {
             }
         }
         utl::info FLW 991 "ECO round $round: [llength $touched] nets to route again"
+        if {[info exists ::env(RDO_ECO_DRY)] && $::env(RDO_ECO_DRY) == 1} {
+            utl::info FLW 989 "ECO round $round: dry run, nothing routed"
+            return
+        }
         global_route -end_incremental
+        if {[llength $touched] == 0} {
+            utl::info FLW 984 "ECO round $round: the repairs changed nothing, no routing"
+            return
+        }
         detailed_route {*}$drt_args
         if {![design_is_routed]} {
             utl::error FLW 992 "ECO round $round left the design unrouted"

@@ -16,6 +16,9 @@ STAGE_PREFIX = {
     "place": ("3_",),
     "cts": ("4_",),
     "route": ("5_",),
+    "grt": ("5_1_",),
+    "drt": ("5_2_route.log", "5_2_route.json", "5_2_drt", "5_route_drc", "drt_antennas"),
+    "eco": ("5_2_route.odb", "5_2_eco", "5_3_", "5_route.", "5_route_eco"),
     "finish": ("6_",),
 }
 
