@@ -156,6 +156,7 @@ export CTS_BUF_LIST           = $(shell cat $(RDO_ROOT)/build/tech/clock_buffers
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware \
 	-buf_list {$(CTS_BUF_LIST)}
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(RDO_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(RDO_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 
@@ -163,15 +164,12 @@ export HOLD_SLACK_MARGIN      = 10
 # Routing
 # ==========================================================================
 
-# The global route grid starts 0.51 um up, so that the upper lanes' north
-# edge (272.97 um) lies on a global-route cell boundary. With the grid at
-# the die origin, the cell row holding the lanes' north pins lay 0.51 um
-# inside the lanes, with no horizontal capacity, and up to 20 of its cells
-# stayed overflowed (run T7).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose -grid_origin {0 510}
+# No -grid_origin: the router keeps its gcells at the die origin and the
+# option only shifts the guides that it writes, so every guide of T7 to T14
+# lay 0.51 um north of the gcell that the router had counted.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
-# The channels beside the upper lanes keep little capacity below M7, so the
-# lower row's buses cross the upper row on M7 (run T12).
+# M7 capacity over the lanes, which the router halves by itself
 export PRE_GLOBAL_ROUTE_TCL = $(RDO_FLOW)/pre_grt.tcl
 
 # The global router's M8 (no capacity, see fastroute.tcl) is taken away

@@ -13,7 +13,8 @@ set_routing_layers -signal M2-M8 -clock M4-M8
 # M7 keeps its full track count. Over the lanes it carries only straight
 # wires from the lower row's pins, about 4 per um. With the 0.25 reduction
 # and the straps, the gcells there kept 3 tracks or none, and 1,561 of them
-# overflowed after three passes, against none at 0.
+# overflowed after three passes, against none at 0. The router still halves
+# M7 over the lanes by itself, and pre_grt.tcl sets M7 again to undo that.
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0.0
 

@@ -1,12 +1,6 @@
 # ==========================================================================
-# post_cts.tcl : cfg_clk balanced to core_clk, then timing repair
+# post_cts.tcl : clock branches balanced, then timing repair
 # ==========================================================================
-
-# The crossings between cfg_clk and core_clk are timed as synchronous paths,
-# and their hold depends on both trees reaching the crossing registers at
-# the same time. The cfg_clk tree is much smaller, so its root is delayed by
-# clock buffers until its mean insertion at the crossing registers is within
-# 30 ps of core_clk's at SS and at FF.
 
 set ::clock_tree_built 1
 read_sdc $::env(RDO_SDC)
@@ -18,8 +12,427 @@ set max_buffers 60
 set delay_buffer [lindex [split [string trim $::env(CTS_BUF_LIST)]] 0]
 
 # ==========================================================================
+# Clock arrivals
+# ==========================================================================
+
+proc mean_clock_arrival_ps {pins corner} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $times core_clk $corner]} {
+            set total [expr {$total + [dict get $times core_clk $corner] * 1e12}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        utl::error FLW 1134 "no core_clk arrival at the pins ($corner)"
+    }
+    return [expr {$total / $count}]
+}
+
+proc add_delay_buffer {cell inst_name pin_name name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 1138 "no instance $inst_name for a balance buffer"
+    }
+    lassign [$inst getLocation] x y
+    set load_pin [get_pins -of_objects [get_cells $inst_name] -filter "name==$pin_name"]
+    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $load_pin]] \
+        -load_pins $load_pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $name -net_name ${name}_net
+    # insert_buffer may number the name, so the new buffer is the load's driver.
+    set driver [[[$inst findITerm $pin_name] getNet] getFirstOutput]
+    return [[$driver getInst] getName]
+}
+
+proc add_delay_chain {cell inst_name pin_name count prefix} {
+    for {set index 0} {$index < $count} {incr index} {
+        set inst_name [add_delay_buffer $cell $inst_name $pin_name ${prefix}_$index]
+        set pin_name A
+    }
+}
+
+# ==========================================================================
+# Gated branches
+# ==========================================================================
+
+# The tree builder balances a clock gate's clock pin with the registers,
+# not the registers behind it, so each gated branch ends later by its own
+# subtree (run T17 at SS: free registers 527 ps, gated branches 593 to 671
+# ps). The free register tree and the early gates are delayed until every
+# branch ends within the limit of the latest one. One buffer's step is
+# measured first, and each branch then gets its share at once.
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set output [$inst getFirstOutput]
+        if {[regexp {^(BUF|INV)} [$master getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend sinks {*}[clock_sinks [$output getNet]]
+        } elseif {![regexp {^ICG} [$master getName]]} {
+            lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $sinks
+}
+
+proc branch_means {branches corner} {
+    sta::worst_slack_cmd max
+    set means {}
+    dict for {name pins} $branches {
+        dict set means $name [mean_clock_arrival_ps $pins $corner]
+    }
+    return $means
+}
+
+
+set block [ord::get_db_block]
+set free_root [$block findInst clkbuf_regs_0_core_clk]
+if {$free_root ne "NULL"} {
+    set branches [dict create free [clock_sinks [[$free_root getFirstOutput] getNet]]]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+            set pins [clock_sinks [[$inst getFirstOutput] getNet]]
+            if {[llength $pins] > 0} {
+                dict set branches [$inst getName] $pins
+                lappend gates [$inst getName]
+            }
+        }
+    }
+    set means [dict create slow [branch_means $branches slow] fast [branch_means $branches fast]]
+    foreach corner {slow fast} {
+        dict set target $corner [expr {[tcl::mathfunc::max {*}[dict values [dict get $means $corner]]] - $balance_limit_ps}]
+    }
+    utl::info FLW 1142 [format "free registers %.1f ps, gated branches %.1f to %.1f ps at SS; target %.1f ps at SS, %.1f ps at FF" \
+        [dict get $means slow free] [tcl::mathfunc::min {*}[lrange [dict values [dict get $means slow]] 1 end]] \
+        [tcl::mathfunc::max {*}[lrange [dict values [dict get $means slow]] 1 end]] \
+        [dict get $target slow] [dict get $target fast]]
+
+    # Step of one buffer at each corner, measured on the free tree
+    add_delay_chain $delay_buffer clkbuf_regs_0_core_clk A 1 free_balance_probe
+    estimate_parasitics -placement
+    set probed [dict create slow [branch_means $branches slow] fast [branch_means $branches fast]]
+    foreach corner {slow fast} {
+        dict set step $corner [expr {[dict get $probed $corner free] - [dict get $means $corner free]}]
+        dict set means $corner free [dict get $probed $corner free]
+        if {[dict get $step $corner] <= 1.0} {
+            utl::error FLW 1143 [format "a delay buffer moved the free registers by %.1f ps (%s)" [dict get $step $corner] $corner]
+        }
+    }
+    utl::info FLW 1144 [format "one %s adds %.1f ps at SS and %.1f ps at FF" $delay_buffer \
+        [dict get $step slow] [dict get $step fast]]
+
+    # Each branch takes the count that leaves it nearest the targets at the
+    # worse corner: the free tree is mostly wire and the gated subtrees are
+    # short, so a count that meets SS alone left the free registers 20 to 44
+    # ps late at FF (run T19).
+    set gate_buffers 0
+    dict for {name mean} [dict get $means slow] {
+        set best_count 0
+        set best_error 1e9
+        for {set count 0} {$count <= 20} {incr count} {
+            set error 0.0
+            foreach corner {slow fast} {
+                set error [expr {max($error, abs([dict get $means $corner $name] + $count * [dict get $step $corner] \
+                    - [dict get $target $corner]))}]
+            }
+            if {$error < $best_error} {
+                set best_error $error
+                set best_count $count
+            }
+        }
+        if {$best_count == 0} continue
+        if {$name eq "free"} {
+            set root [[[[$block findInst clkbuf_regs_0_core_clk] findITerm A] getNet] getFirstOutput]
+            add_delay_chain $delay_buffer [[$root getInst] getName] A $best_count free_balance
+        } else {
+            add_delay_chain $delay_buffer $name CLK $best_count gate_balance_$gate_buffers
+            incr gate_buffers $best_count
+        }
+    }
+    estimate_parasitics -placement
+    set means [branch_means $branches slow]
+    set fast_means [branch_means $branches fast]
+    utl::info FLW 1145 [format "after %d gate buffers: free registers %.1f ps, gated branches %.1f to %.1f ps at SS (FF %.1f, %.1f to %.1f)" \
+        $gate_buffers [dict get $means free] [tcl::mathfunc::min {*}[lrange [dict values $means] 1 end]] \
+        [tcl::mathfunc::max {*}[lrange [dict values $means] 1 end]] [dict get $fast_means free] \
+        [tcl::mathfunc::min {*}[lrange [dict values $fast_means] 1 end]] \
+        [tcl::mathfunc::max {*}[lrange [dict values $fast_means] 1 end]]]
+}
+
+# ==========================================================================
+# Early leaves
+# ==========================================================================
+
+# Within the register tree, leaves far from the band's middle ended up to
+# 130 ps before the median (run T18: 473 ps at u_decide's station context
+# against a median of 602 ps at SS). Each leaf buffer whose registers are
+# more than the limit early is delayed towards the median, by the step of
+# one buffer measured above.
+if {$free_root ne "NULL"} {
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} continue
+        set pins [clock_sinks [[$inst getFirstOutput] getNet]]
+        if {[llength $pins] > 0} {
+            dict set leaves [$inst getName] $pins
+        }
+    }
+    set means [branch_means $leaves slow]
+    set sorted [lsort -real [dict values $means]]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    set leaf_buffers 0
+    set delayed 0
+    dict for {name mean} $means {
+        set count [expr {int(round(($median - $mean) / [dict get $step slow]))}]
+        if {$median - $mean <= $balance_limit_ps || $count <= 0} continue
+        add_delay_chain $delay_buffer $name A $count leaf_balance_$leaf_buffers
+        incr leaf_buffers $count
+        incr delayed
+    }
+    estimate_parasitics -placement
+    set means [branch_means $leaves slow]
+    utl::info FLW 1146 [format "%d of %d leaves delayed by %d buffers; leaves %.1f to %.1f ps at SS, median %.1f ps" \
+        $delayed [dict size $means] $leaf_buffers [tcl::mathfunc::min {*}[dict values $means]] \
+        [tcl::mathfunc::max {*}[dict values $means]] $median]
+}
+
+# ==========================================================================
+# Lane branch
+# ==========================================================================
+
+# The lanes' clock pins, held off the tree by pre_cts.tcl, get a branch of
+# their own from the core_clk port: a root buffer in the band and one leaf
+# buffer beside each lane's pin, the long nets buffered by
+# repair_clock_nets. A second clock_tree_synthesis in this session stops
+# with CTS-0065, so the branch is built by hand. Each leaf is then delayed
+# until its lane's internal insertion (the mean of the view's min and max
+# clock-tree paths) ends on the mean arrival of the top's registers at SS.
+# If the lanes are late, the register tree's root is delayed first.
+proc lane_insertion_ps {corner} {
+    set channel [open $::env(RDO_LANE_VIEWS)/rdo_lane_$corner.lib]
+    set text [read $channel]
+    close $channel
+    set start [string first {pin("core_clk")} $text]
+    if {$start < 0} {
+        utl::error FLW 1132 "no core_clk pin in the lane's $corner view"
+    }
+    set values [regexp -all -inline {values\("([\d.]+)"\)} [string range $text $start [expr {$start + 2000}]]]
+    if {[llength $values] < 8} {
+        utl::error FLW 1133 "no clock-tree paths on the lane's core_clk ($corner view)"
+    }
+    # min rise, min fall, max rise, max fall
+    return [expr {([lindex $values 1] + [lindex $values 5]) / 2.0}]
+}
+
+
+# Lane flops minus the top's registers, for each lane and corner
+proc lane_offsets {lane_pins register_pins insertion} {
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set offsets {}
+    foreach corner {slow fast} {
+        set registers [mean_clock_arrival_ps $register_pins $corner]
+        foreach pin $lane_pins {
+            dict set offsets [get_full_name $pin] $corner [expr {[mean_clock_arrival_ps [list $pin] $corner] \
+                + [dict get $insertion $corner] - $registers}]
+        }
+    }
+    return $offsets
+}
+
+if {[info exists ::rdo_lane_clock_pins]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clock_cell [lindex [split [string trim $::env(CTS_BUF_LIST)]] end]
+    set master [[ord::get_db] findMaster $clock_cell]
+    set port [$block findBTerm core_clk]
+    set port_net [$port getNet]
+    set core [$block getCoreArea]
+
+    # Root and leaves, each leaf just outside its lane's pin
+    set lane_net [odb::dbNet_create $block core_clk_lanes]
+    $lane_net setSigType CLOCK
+    set root [odb::dbInst_create $block $master lane_clock_root]
+    [$root findITerm A] connect $port_net
+    [$root findITerm Y] connect $lane_net
+
+    set lane_pins {}
+    set leaf_x {}
+    set leaf_y {}
+    set index 0
+    foreach entry $::rdo_lane_clock_pins {
+        lassign $entry inst_name pin_name
+        set lane [$block findInst $inst_name]
+        set iterm [$lane findITerm $pin_name]
+        lassign [$iterm getAvgXY] - pin_x pin_y
+        set leaf [odb::dbInst_create $block $master lane_clock_leaf_$index]
+        set leaf_net [odb::dbNet_create $block core_clk_lane_$index]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $lane_net
+        [$leaf findITerm Y] connect $leaf_net
+        $iterm connect $leaf_net
+        $leaf setLocation $pin_x [expr {[[$lane getBBox] yMax] + $dbu / 2}]
+        $leaf setPlacementStatus PLACED
+        lappend lane_pins [get_pins [join $entry /]]
+        lappend leaf_x $pin_x
+        lappend leaf_y [expr {[[$lane getBBox] yMax] + $dbu / 2}]
+        incr index
+    }
+
+    # The root sits in the band at the middle of the lane columns, so that
+    # the leaves are about equally far from it.
+    set root_x [expr {round(([tcl::mathfunc::min {*}$leaf_x] + [tcl::mathfunc::max {*}$leaf_x]) / 2.0)}]
+    $root setLocation $root_x [tcl::mathfunc::max {*}$leaf_y]
+    $root setPlacementStatus PLACED
+    # The nets made through odb need fresh parasitics before the repair
+    # (EST-0104 otherwise).
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    repair_clock_nets
+    estimate_parasitics -placement
+
+    set insertion [dict create slow [lane_insertion_ps slow] fast [lane_insertion_ps fast]]
+    set register_pins {}
+    foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne "rdo_lane"} {
+            lappend register_pins $pin
+        }
+    }
+    set offsets [lane_offsets $lane_pins $register_pins $insertion]
+    dict for {pin values} $offsets {
+        utl::info FLW 1135 [format "%s: lane flops minus top registers %.1f ps at SS, %.1f ps at FF before balancing" \
+            $pin [dict get $values slow] [dict get $values fast]]
+    }
+
+    # Late lanes: the register tree's root waits for the latest
+    # The tree builder's root buffer; the port net itself may also feed the
+    # lane root through repair buffers.
+    if {[$block findInst clkbuf_0_core_clk] eq "NULL"} {
+        utl::error FLW 1139 "no root buffer clkbuf_0_core_clk of the register tree"
+    }
+    set main_root [list clkbuf_0_core_clk A]
+    utl::info FLW 1140 [format "register tree root %s, mean register arrival %.1f ps at SS, %.1f ps at FF" \
+        [join $main_root /] [mean_clock_arrival_ps $register_pins slow] [mean_clock_arrival_ps $register_pins fast]]
+    set latest [tcl::mathfunc::max {*}[lmap {pin values} $offsets {dict get $values slow}]]
+    set root_buffers 0
+    while {$latest > $balance_limit_ps && $root_buffers < $max_buffers} {
+        set main_root [list [add_delay_buffer $delay_buffer {*}$main_root core_clk_balance_$root_buffers] A]
+        incr root_buffers
+        estimate_parasitics -placement
+        set offsets [lane_offsets $lane_pins $register_pins $insertion]
+        set previous $latest
+        set latest [tcl::mathfunc::max {*}[lmap {pin values} $offsets {dict get $values slow}]]
+        if {$latest >= $previous} {
+            utl::error FLW 1141 [format "a buffer before the register tree moved the latest lane from %.1f to %.1f ps" \
+                $previous $latest]
+        }
+    }
+
+    # Early lanes: delay buffers in front of their leaves
+    set lane_buffers 0
+    set index 0
+    foreach pin $lane_pins {
+        set pin_name [get_full_name $pin]
+        set load_inst lane_clock_leaf_$index
+        set previous [expr {abs([dict get $offsets $pin_name slow])}]
+        set count 0
+        while {[dict get $offsets $pin_name slow] < -$balance_limit_ps && $count < $max_buffers} {
+            set name lane_balance_${index}_$count
+            set load_inst [add_delay_buffer $delay_buffer $load_inst A $name]
+            incr count
+            estimate_parasitics -placement
+            set offsets [lane_offsets $lane_pins $register_pins $insertion]
+            if {abs([dict get $offsets $pin_name slow]) >= $previous} {
+                break
+            }
+            set previous [expr {abs([dict get $offsets $pin_name slow])}]
+        }
+        incr lane_buffers $count
+        incr index
+    }
+    dict for {pin values} $offsets {
+        utl::info FLW 1136 [format "%s: lane flops minus top registers %.1f ps at SS, %.1f ps at FF" \
+            $pin [dict get $values slow] [dict get $values fast]]
+    }
+    utl::info FLW 1137 "lane branch: $root_buffers buffers before the register tree, $lane_buffers before the lanes"
+}
+
+# ==========================================================================
+# Core reset synchronizer
+# ==========================================================================
+
+# The synchronizer's second stage drives the synchronous reset of the whole
+# core across the die, and sits at the north edge by the handshake ports
+# (pre_place.tcl), where its leaf came 60 ps after the mean: that path
+# missed setup by 121.3 ps at SS (run T18). Both stages are clocked
+# early on purpose, from a leaf of their own on the lane branch's root net,
+# delayed to 130 ps before the registers' mean arrival.
+set reset_skew_ps 130.0
+set lane_net [$block findNet core_clk_lanes]
+if {$lane_net ne "NULL"} {
+    set reset_pins {}
+    foreach inst [$block getInsts] {
+        if {[string match "u_core_reset_sync/*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            lappend reset_pins [$inst findITerm CLK]
+        }
+    }
+    if {[llength $reset_pins] != 2} {
+        utl::error FLW 1147 "expected the two stages of the core reset synchronizer, found [llength $reset_pins]"
+    }
+    set clock_cell [lindex [split [string trim $::env(CTS_BUF_LIST)]] end]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $clock_cell] reset_clock_leaf]
+    set leaf_net [odb::dbNet_create $block core_clk_reset_sync]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $lane_net
+    [$leaf findITerm Y] connect $leaf_net
+    lassign [[[lindex $reset_pins 0] getInst] getLocation] x y
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    set sync_pins {}
+    foreach iterm $reset_pins {
+        $iterm disconnect
+        $iterm connect $leaf_net
+        lappend sync_pins [get_pins [[$iterm getInst] getName]/CLK]
+    }
+    estimate_parasitics -placement
+    repair_clock_nets
+    estimate_parasitics -placement
+
+    set register_pins {}
+    foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne "rdo_lane"} {
+            lappend register_pins $pin
+        }
+    }
+    sta::worst_slack_cmd max
+    set wanted [expr {[mean_clock_arrival_ps $register_pins slow] - $reset_skew_ps}]
+    set early [expr {$wanted - [mean_clock_arrival_ps $sync_pins slow]}]
+    set count [expr {int(round($early / [dict get $step slow]))}]
+    if {$count > 0} {
+        add_delay_chain $delay_buffer reset_clock_leaf A $count reset_balance
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    utl::info FLW 1148 [format "core reset synchronizer clocked at %.1f ps at SS after %d buffers, registers' mean %.1f ps" \
+        [mean_clock_arrival_ps $sync_pins slow] [expr {max($count, 0)}] [mean_clock_arrival_ps $register_pins slow]]
+}
+
+# ==========================================================================
 # Crossing registers
 # ==========================================================================
+
+# The crossings between cfg_clk and core_clk are timed as synchronous paths,
+# and their hold depends on both trees reaching the crossing registers at
+# the same time. The cfg_clk tree is much smaller, so its root is delayed by
+# clock buffers until its mean insertion at the crossing registers is within
+# 30 ps of core_clk's at SS and at FF.
 
 # Clock pins of the registers at either end of the paths between the two
 # clocks, as {cfg_clk pins} {core_clk pins}. A path's start is reported at
@@ -101,13 +514,20 @@ utl::info FLW 953 "crossing registers: [llength $cfg_pins] on cfg_clk, [llength 
 set block [ord::get_db_block]
 set root_net [[$block findBTerm cfg_clk] getNet]
 
-# Each new buffer drives the whole cfg_clk tree and sits by its old root.
-# The root net is looked up from the port each time, because removing a
-# trial buffer may keep either net.
+# Each new buffer drives the whole cfg_clk tree. It sits by the old root,
+# alternately 60 um to the east or west, so that each link carries wire as
+# well as a cell. The core_clk tree is mostly wire and large buffers, and a
+# chain of cells alone grew about 60 ps more from FF to SS than it did
+# (run T17). The root net is looked up from the port each time, because
+# removing a trial buffer may keep either net.
 proc add_root_buffer {root_net cell index {prefix cfg_clk_balance}} {
-    set root_net [[[ord::get_db_block] findBTerm cfg_clk] getNet]
+    set block [ord::get_db_block]
+    set root_net [[$block findBTerm cfg_clk] getNet]
     set root_load [lindex [$root_net getITerms] 0]
     lassign [[$root_load getInst] getLocation] x y
+    set core [$block getCoreArea]
+    set step [expr {60 * [$block getDbUnitsPerMicron]}]
+    set x [expr {$x + $step <= [$core xMax] && ($x - $step < [$core xMin] || [string match {*[02468]} $index]) ? $x + $step : $x - $step}]
     insert_buffer -buffer_cell $cell -net [$root_net getName] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
