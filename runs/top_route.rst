@@ -348,3 +348,138 @@ repair                                              -252.8 ps
 end of the stage    534 hold        RSZ-0060 (max   stopped in the
                     buffers         buffer count)   setup repair
 ==================  ==============  ==============  ==============
+
+T17 to T19
+==========
+
+T17, T18 and T19 took T14's placed database through the clock tree again
+(``do-4_1_cts`` in build folders of their own), with the routed lane views
+of L11 in place of the clock-tree views. The routed views carry a larger
+lane insertion than the clock-tree views did, which the top has to match:
+
+==========================  =================  =================
+core_clk clock-tree path    clock-tree views   routed views (L11)
+==========================  =================  =================
+SS, min and max (ps)        103.2, 203.4       216.6, 282.8
+FF, min and max (ps)        62.2, 120.2        144.3, 193.4
+==========================  =================  =================
+
+T17 held the lanes' clock pins off the tree builder (``pre_cts.tcl``), so
+that its macro tree carried the 40 clock gates alone, and gave the lanes a
+branch of their own after the tree: a root buffer in the band, one leaf
+buffer beside each lane's pin, the long nets buffered by
+``repair_clock_nets``, and delay buffers until each lane's flops (pin
+arrival plus the view's mean clock-tree path) met the mean arrival of the
+top's registers. A second ``clock_tree_synthesis -clk_nets`` for the lanes
+in the same session stopped with CTS-0065, so the branch is built by hand.
+The lanes ended within 14 ps of the registers at SS and 31 ps at FF, and
+the registers' mean insertion fell from 680 ps (T14) to 521 ps at SS,
+since the register tree no longer waits for the lanes. The cfg_clk
+balance then failed (-34.6 ps at SS after 18 buffers, FLW-0955): a chain
+of cells grew about 60 ps more from FF to SS than the core_clk tree did,
+which is now mostly wire. The chain's buffers are now placed 60 um apart,
+east and west in turn, so that each link carries wire too, and T17's next
+try met it with 7 buffers (-9.9 ps at SS, +27.9 ps at FF). Its repair left
+-116.3 ps of setup and needed 6,132 hold buffers, because the gated
+branches ended later than the free registers by their own subtrees:
+
+.. code-block:: text
+
+   free registers under the register tree: 2,266, mean 527.2 ps (SS)
+   ICG u_stream/g_lf_entry[5].u_gate/u_icg clk 582.0  regs 66 mean 671.1
+   ICG u_ingest/u_out_gate/u_icg clk 441.5  regs 258 mean 594.3
+
+T18 delayed the free register tree and each early gate by whole delay
+buffers, one BUFx4 (25.7 ps at SS) at a time as measured on the free
+tree, until every branch ended within 15 ps of the latest one at SS
+(546.5 to 576.8 ps). Hold before repair improved from -137.1 to -81.3 ps,
+and 4,913 hold buffers were inserted. Setup stayed at -109.6 ps, on a path
+from the core reset synchronizer's second stage, whose leaf at the die's
+north edge came 112 ps after the mean, across the die's reset fanout:
+
+.. code-block:: text
+
+   106.1  698.7 ^ clkbuf_leaf_92_core_clk_regs/Y (BUFx16f_ASAP7_75t_L)
+    13.6  712.2 ^ u_core_reset_sync/sync_rst_n$_DFF_P_/CLK (DFFHQNx2_ASAP7_75t_SL)
+   ...
+  1462.2   data arrival time
+  -121.3   slack (VIOLATED)
+
+The register tree also had early leaves: 5% of the top's registers came
+more than 100 ps before the median of 602 ps (473 ps at the decision
+stations' context registers). T19 added two steps: every leaf more than
+15 ps before the median of the leaves is delayed towards it (50 of 278
+leaves, 106 buffers), and both stages of the core reset synchronizer get a
+leaf of their own on the lane branch's root net, delayed to 130 ps before
+the registers' mean (467 ps against 594 ps at SS).
+
+The registers' mean below is the one that the lanes were balanced to (for
+T14, the stage's final mean).
+
+=====================  =============  =============  =============  =============
+figure                 T14            T17            T18            T19
+=====================  =============  =============  =============  =============
+registers' mean (SS)   680.0 ps       520.5 ps       552.4 ps       557.5 ps
+worst setup before     -183.7 ps      -152.0 ps      -152.0 ps      -113.1 ps
+repair
+worst hold before      -138.1 ps      -137.1 ps      -81.3 ps       \-
+repair
+worst setup after      -35.8 ps       -116.3 ps      -109.6 ps      -40.4 ps
+repair
+hold buffers           534            6,132          4,913          3,944
+=====================  =============  =============  =============  =============
+
+T19's worst setup is now an input budget through a gated branch
+(``ec_ready`` to ``u_stream/ec_port_q[4]``, -40.5 ps). The gated branches
+were balanced at SS only, and at FF the free registers stayed 20 to 44 ps
+later than the gated ones (393.8 ps against 349.6 to 375.1 ps), which is
+where most of the hold buffers go. The flow now gives each branch the
+buffer count that leaves it nearest the targets at the worse of SS and FF.
+None of T17 to T19 went on to global route.
+
+Global route
+============
+
+The oscillation of T14's global route has two causes, found by reading
+the router's capacity per gcell on T14's clock-tree database with every
+signal net removed in memory:
+
+- The router halves M7 in every gcell under an instance's M6 obstruction,
+  because the M7 end of VIA78 (54 nm) is wider than 0.8 of the M7 pitch
+  (64 nm) and M7 then counts as a transition layer. The lane abstract
+  blocks M6 whole, so over the lanes M7 kept 4 of its 9 tracks per gcell
+  (0 under a strap). Across the upper middle lane the router saw 724 free
+  M7 tracks where 1,446 are free, and single bits of the lower row went in
+  and out of the strap columns on alternate passes.
+- At the channel tops, the gcells over the lane edges (x = 192 to 195.5
+  and 205.2 to 208 um) have no horizontal layer at all. The T13 cut of M3
+  and M5 in the channels left the repeaters and clock buffers placed there
+  no way up, so they jogged across those edges.
+
+``pre_grt.tcl`` now doubles M7 on the whole layer and halves it again
+outside the lanes' M6 obstructions (11 regions, each reaching 50 nm into
+the ring of gcells around its block, since a region's edge gcells with no
+M7 left wrap to about 65,535 tracks, GRT-0114), and the channel cut is
+removed. The ``-grid_origin {0 510}`` of T7 is removed too: the router
+keeps its gcells at the die origin, and the option only shifts the guides
+that it writes, so all 27,215 guides sampled lay 0.51 um north of the
+gcell that the router had counted. The doubling depends on the router's
+halving rule: a router without it would see twice the real M7 over the
+lanes.
+
+===================================  ===========================  ============
+global route from T14's clock tree   overflowed gcells after      time
+                                     passes 5, 10, 15, 20
+===================================  ===========================  ============
+T14's hooks                          947, 59, 945, 63             stopped at
+                                                                  37 passes
+M7 fix, channel cut kept             158, 140, 132, 8; 0 at 20    12.6 min
+M7 fix, no channel cut               0 after 4 passes             2.5 min
+===================================  ===========================  ============
+
+The ORFS global route with the new hook (4 threads) also ended with no
+overflow after 4 passes, and its repair at global route read -310.5 ps of
+setup before repair and -167.9 ps after, at ``u_decide``'s level-3 and
+level-2 valid registers, with T14's clock tree and clock-tree lane views.
+That stage was stopped in its hold repair and wrote no database, and the
+removal of ``-grid_origin`` has not been run yet.
