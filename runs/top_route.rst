@@ -483,3 +483,40 @@ setup before repair and -167.9 ps after, at ``u_decide``'s level-3 and
 level-2 valid registers, with T14's clock tree and clock-tree lane views.
 That stage was stopped in its hold repair and wrote no database, and the
 removal of ``-grid_origin`` has not been run yet.
+
+T20
+===
+
+T20 is the top flow of commit b064a19 from synthesis (``make top-grt``),
+with L11's routed lane views and the technology set-up whose layer RC is
+scaled to OpenRCX. It carries every clock-tree step of T19, the count of
+each gated branch chosen at both corners, and the global-route hook and
+arguments described above.
+
+==============  ==================================================
+stage           result
+==============  ==================================================
+clock tree      lanes within 15 ps of the registers at SS and 30
+                ps at FF; gated branches 546.8 to 573.9 ps and
+                free registers 562.0 ps at SS (352.1 to 375.0 and
+                394.1 ps at FF); cfg_clk +0.1 ps at SS and +29.9
+                ps at FF after 7 buffers; -39.2 ps after repair
+                (106 endpoints, ``u_stream/ec_port_q``), hold met
+                with 4,045 buffers
+global route    no overflow; M7 10.1% used, M4 31.0%, M2 24.7%;
+                -147.8 ps before repair at ``u_decide``'s level-2
+                valid register, -16.4 ps after (72 endpoints,
+                ``u_stream/ec_port_q[2]``); hold -14.3 ps after
+                repair (RSZ-0064, TNS -23.0 ps, at
+                ``u_stream/g_station[1].rrd_q[58]``); 47 min
+==============  ==================================================
+
+The global route now converges in the full flow, and T20 is the first top
+run whose global route ends near timing. It has not been detail-routed,
+since it was built on L11's views and the lane signed off next is L13.
+The setup misses left are input budgets into the ``ec_port`` gated branch,
+which arrives about 40 ps before the registers' mean that the budgets count
+from. The free register tree
+stays 20 to 40 ps later than the gated branches at FF, since the free tree
+is mostly wire and the gated subtrees mostly cells, and the count chosen
+at both corners cannot close that with cells alone.
