@@ -544,3 +544,51 @@ The packed arrays cost 0.4 points of utilization, and the clock tree's
 repair met setup. The early sign-off on its placed database (``signoff run
 signoff/rdo_lane.toml --early``) passed all five of its checks. L12 has not
 been routed.
+
+L13
+===
+
+L13 is the lane flow of commit 8ac6cff from an empty build: the packed
+register arrays, the layer R and C of M3 to M6 scaled to OpenRCX by L11's
+measured ratios (technology set-up), and the routed ECO as a stage of its
+own. The global route, the detailed route and the ECO are now three
+stages (``lane-grt``, ``lane-route``, ``lane-eco``), and the router's
+database is kept as 5_2_drt.odb, so that a change of the ECO costs no
+routing.
+
+==============  ==========================================  ===========
+stage           result                                      time
+==============  ==========================================  ===========
+synthesis       68,550 cells, 9,222.9 um2, 9,957 flops      6 min
+placement       +40.5 ps, utilization 52.2% (L12: -11.9     20 min
+                ps, 52.2%)
+clock tree      +10.7 ps, hold +3.6 ps, 1,509 hold          13 min
+                buffers, utilization 54.9%, SLVT 0.4%
+global route    27 slew misses repaired (32 buffers, L11:   16 min
+                2), 125 hold buffers, +5.8 ps, no
+                overflow, M2 51.1%
+detailed route  23,006, 3,497, 2,604, 117, 13, 2, 2 and 0   3 h 10 min
+                violations (L11: 23,628, 3,414, 2,728,
+                179, 22, 13, 6, 0)
+==============  ==========================================  ===========
+
+With the scaled resistance, the repair at global route found 27 nets over
+the slew limit where L11's found 2, and the extracted routed lane came
+much closer to its limits:
+
+.. code-block:: text
+
+   [INFO FLW-0990] ECO round 1: worst setup 2.0 ps, worst hold 6.0 ps, 7 slew and 0 capacitance violations (extracted)
+   [INFO FLW-0987] ECO slew: u_ixfm/net5425, 39 of 107 loads behind BUFx10_ASAP7_75t_L at (71.7, 55.5)
+   [INFO FLW-0991] ECO round 1: 4 nets to route again
+
+All seven pins over the limit lie on one net of the inverse transform with
+107 loads. As on L11 (16 pins, all on the 63-load net ``u_recon/net4322``,
+driven by a BUFx10), the far end of a net with many loads is slower once
+routed than any estimate that the repair reads, and repair_design cannot
+read the extracted parasitics (EST-0027). The ECO therefore splits such a
+net itself: the loads nearer to the violators' centroid than to the driver
+go behind a buffer at their centroid (a dry run of the same step on L11's
+routed database split ``u_recon/net4322`` 27 of 63). A cap on fanout in
+the flow would keep such nets from forming at all, and is a change for the
+next lane run.
