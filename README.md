@@ -33,7 +33,7 @@ with rtl and electrical open. The top has not been detail-routed: its
 latest run, T20 (commit b064a19, on L11's routed lane views), ended its
 global route with no overflow. The figures below come from the runs named
 in the last column, whose records are in runs/. The function figures were
-measured by CI at commit 8833ae1.
+measured by CI at commit c73437b.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -61,14 +61,14 @@ Closed:
 
 - the specification (doc/spec.rst), the interface datasheet (doc/interface.rst) and the design review table (doc/design_review.rst);
 - the bit-exact reference model and the RTL of both levels, with LANES = 6 set from the first synthesis; the RTL is frozen at commit 36cb993 (spec section 11.4), with a lane outline of 190.512 x 128.79 um (24,536.0 um2) and a top outline of 601.56 x 300.78 um (180,937.2 um2), and four changes after the freeze, each with its reason from a run (spec section 11.4), the last being the packed register arrays of the lane's datapath units (commit 756d55d), whose synthesis netlist passes the sign-off rtl check (10,142 of 10,142 registers);
-- the lane bench and the top bench pass, with coverage and mutants at both levels (survivors argued in runs/function.rst), run by CI at commit 8833ae1;
+- the lane bench and the top bench pass, with coverage and mutants at both levels (survivors argued in runs/function.rst), run by CI at commit c73437b;
 - the project's four-state reset simulation passes at both levels;
 - the lane's sign-off on L11 passes routing, drc, lvs, ir, slack, clocks, crossings, power, gatesim, equiv and the rest of its checks but rtl and electrical;
 - the lane's own checks on L11: SLVT share, pre-route against extracted slack (94.3%), stage margins and scan shift pass;
 - the lane's routed ECO is a stage of its own on the router's database (5_2_drt.odb), and it splits nets whose loads miss the slew limit in the extracted timing, which repair_design cannot see (runs/lane_route.rst, L13);
 - the top's global route converges (no overflow after 4 extra passes): the router halved M7 over the lanes by its own transition-layer rule, which the global-route hook now undoes (runs/top_route.rst, Global route);
 - the top's clock tree gives the lanes a branch of their own, balances the gated branches and early leaves, and clocks the core reset synchronizer early (runs/top_route.rst, T17 to T19);
-- CI passed at commit 8833ae1, run in a fresh clone with an empty HOME (4 passed, 0 failed, 37 minutes).
+- CI passed at commit c73437b, run in a fresh clone with an empty HOME (4 passed, 0 failed, 35 minutes).
 
 Open:
 
