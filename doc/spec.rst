@@ -1155,7 +1155,21 @@ Each value must lie within 5% of OpenRCX extraction on the routed lane,
 and pre-route setup slack within 35 ps of extracted slack on 90% of the
 lane's 1,000 worst endpoints. On the first routed lane (run L9) neither
 held: R was 17 to 32% below OpenRCX on M3 to M6, C 36.8% above on M5,
-and 83.0% of the endpoints lay within 35 ps.
+and 83.0% of the endpoints lay within 35 ps. On run L11, whose slack met
+that bar (94.3%), R was 20.9%, 33.0%, 19.2% and 30.0% below OpenRCX on M3
+to M6 and C 10.1%, 3.4%, 16.0% and 3.9% above. The set-up therefore
+scales R and C of M3 to M6 by 1 / (1 + deviation), as in the table below,
+from run L13 on. M1, M2 and M7 to M9 keep the rules' values, because too
+few lane nets run mostly on them to measure.
+
+=====  ==========  ==========  ==========  =========
+layer  R scale     C scale     R (ohm/um)  C (fF/um)
+=====  ==========  ==========  ==========  =========
+M3     1.264       0.908       39.55       0.1493
+M4     1.493       0.967       26.92       0.1812
+M5     1.238       0.862       23.51       0.1622
+M6     1.429       0.962       16.97       0.1716
+=====  ==========  ==========  ==========  =========
 
 15.6 Stage margins
 ------------------
