@@ -17,6 +17,12 @@ if {![grt::have_routes]} {
     utl::error FLW 995 "$eco_in holds no global route guides"
 }
 
+# Extraction and report only, whatever RDO_ECO_ROUNDS the lane's settings
+# give: on L13 the round's detailed route of four changed nets stopped 15
+# minutes in with DRT-1231 (no access point on an untouched flop's SE pin).
+# A round needs the wires of such pins' nets removed and a second route
+# before it can run again.
+set ::env(RDO_ECO_ROUNDS) 0
 source [file join [file dirname [info script]] eco_route.tcl]
 
 if {[info exists ::env(RDO_ECO_DRY)] && $::env(RDO_ECO_DRY) == 1} {
