@@ -6,12 +6,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/rdo_lane/pre_grt.tcl
 export RDO_CHANNEL_CLEAR    = $(PROJECT_ROOT)/flow/rdo_lane/channel_clear.tcl
 
 # Timing and slew ECO on the routed database, a stage of its own
-# (flow/scripts/eco_stage.tcl) before the fillers go in. It extracts and
-# reports only: on L13 its detailed route of four changed nets stopped 15
-# minutes in with DRT-1231 (no access point on an untouched flop's SE pin),
-# which needs the wires of such pins' nets removed and a second route.
-# Until the stage does that, the router's database goes on unchanged.
-export RDO_ECO_ROUNDS = 0
+# (flow/scripts/eco_stage.tcl) before the fillers go in. The second round
+# extracts the first round's result and repairs only if it fails, since
+# the buffers of a slew split add delay to the far loads.
+export RDO_ECO_ROUNDS = 2
 
 # Detailed routing stops after 20 iterations, so that a stage that does
 # not converge still ends with a database. Violations that remain are
