@@ -592,3 +592,44 @@ go behind a buffer at their centroid (a dry run of the same step on L11's
 routed database split ``u_recon/net4322`` 27 of 63). A cap on fanout in
 the flow would keep such nets from forming at all, and is a change for the
 next lane run.
+
+The ECO's detailed route of the four changed nets did not finish. Fifteen
+minutes in, the router stopped on a pin that the ECO had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_recon/g_entry\[3\].entry\[24\]$_DFF_P_/SE does not have access point
+   [WARNING FLW-0993] ECO stopped: DRT-1231
+   [ERROR FLW-0996] the database is not fully routed after the ECO
+
+The stage stopped there, as it should with an unrouted database. A round
+needs the wires of the nets on such pins removed and a second detailed
+route, which the stage does not do yet. For L13 the ECO stage therefore
+extracts and reports only (set in ``eco_stage.tcl``, so that the routing
+stages keep their inputs and their databases), and the router's database
+goes on to the fillers and the final report unchanged, with the seven slew
+pins in it.
+
+The project's own checks on L13, run directly on its final database at
+commit 8fff25a:
+
+=================  =====  =====================================================
+check              result figures
+=================  =====  =====================================================
+vt_share           pass   SLVT 0.36% of 69,980 cells (limit 28%), LVT 96.97%
+rc_compare         fail   R -2.9%, -2.6%, -3.0% and +1.9% on M3 to M6 (L11: -20.9
+                          to -33.0%), C +1.6%, +0.4%, +5.0% and -0.4%; M5's C
+                          is at the 5% limit and M2 has 9 nets routed mostly on
+                          it, too few to judge
+slack_correlation  pass   90.1% of the 1,000 worst endpoints within 35 ps (L11:
+                          94.3%); global route minus extracted from -15.9 to
+                          +140.4 ps, median +7.5 ps
+stage_margins      pass   drift 68.5, 33.4, 8.7 and 3.8 ps from synthesis,
+                          placement, clock tree and global route, all within
+                          their margins
+=================  =====  =====================================================
+
+The scaled set-up brought R to within 3% of OpenRCX on every measured
+layer. The slack correlation fell from 94.3% to 90.1%, just above its bar,
+because the estimate at global route is now pessimistic on a few paths
+(up to 140.4 ps) where it was optimistic before.

@@ -520,3 +520,10 @@ from. The free register tree
 stays 20 to 40 ps later than the gated branches at FF, since the free tree
 is mostly wire and the gated subtrees mostly cells, and the count chosen
 at both corners cannot close that with cells alone.
+
+T20's detailed route was started from its global-route database as a
+probe (4 threads, with the ECO hook left out), to see how the router
+takes the top. Its first iteration had reached 60% of the die with
+10,067 violations after 62 minutes (13.9 GB), when it was stopped to end
+the session, so it wrote no database. Where the violations lie was not
+read.

@@ -26,10 +26,12 @@ pictures.
 The design is **not signed off**. The lane's latest run, L13 (the lane
 flow of commit 8ac6cff from an empty build, with the packed register
 arrays and the layer RC scaled to OpenRCX), routed with no violation and
-met setup and hold on its extracted database; its routed ECO and its
-sign-off run are listed below as far as they ran. The lane's last whole
-`signoff run` is that of L11 (at commit 668a25e), which ended SIGNOFF FAIL
-with rtl and electrical open. The top has not been detail-routed: its
+went through a whole `signoff run` at commit 8fff25a. Its rtl check now
+passes. Its electrical check fails on 7 pins over the 0.32 ns slew limit at
+FF (worst 0.321 ns), all on one 107-load net of the inverse transform,
+because the routed ECO that splits such nets stopped with DRT-1231 and now
+only extracts and reports. The run's remaining checks and its verdict are
+in runs/lane_route.rst (L13). The top has not been detail-routed: its
 latest run, T20 (commit b064a19, on L11's routed lane views), ended its
 global route with no overflow. The figures below come from the runs named
 in the last column, whose records are in runs/. The function figures were
@@ -43,17 +45,17 @@ measured by CI at commit c73437b.
 | throughput | one CU per 800 cycles | 460 cycles per CU | top bench workload |
 | decision loop | 7 cycles at most | 6 cycles from the lane's cost to the next header | RTL, spec 10.1 |
 | port budgets | MC 360, FF 450, EC 410, LF 360, AXI 910 ps | in the SDC of each mode; the lane's sign-off passes its port checks (L11) | L11 |
-| SLVT share | 28% of cells at most | lane 0.39% (L11), 0.4% after the clock tree (L13) | L11, L13 |
+| SLVT share | 28% of cells at most | lane 0.36% (L13) | L13 |
 | lane utilization | 52% at RTL freeze | 52.2% placed, 54.9% after the clock tree (L13) | L13 |
 | top outline and channels | 2:1, channels 12 um at most | 601.6 x 300.8 um, channels under 12 um | T9 |
 | static IR drop | lane 0.5%, top 1.5% | lane 0.42% (L11); top 1.46% VSS, an early estimate | L11, I2 |
 | dynamic power | reported | lane 56.1 mW in the sign-off workload, 28.5 mW of it in the SRAMs (L11) | L11 |
-| layer RC against OpenRCX | within 5% per layer | R 19 to 33% low on M3 to M6, C 16.0% high on M5 (L11); the set-up is now scaled by those ratios (L13) | L11 |
-| pre-route against extracted slack | 35 ps on 90% of 1,000 endpoints | 94.3% (L11) | L11 |
-| stage margins | drift within each margin | within every margin (L11) | L11 |
+| layer RC against OpenRCX | within 5% per layer | R within 3.0% on M3 to M6, C within 1.6% but +5.0% on M5, M2 too few nets to judge (L13; L11 R 19 to 33% low) | L13 |
+| pre-route against extracted slack | 35 ps on 90% of 1,000 endpoints | 90.1% (L13; L11 94.3%) | L13 |
+| stage margins | drift within each margin | within every margin (L13) | L13 |
 | routing and DRC | no violation | lane 0 router violations (L13), 0 DRC violations (L11); top global route without overflow (T20) | L11, L13, T20 |
 | size | about 209,000 cells, 32 SRAMs | 428,724 cells, 24 SRAMs (six lanes) | L1 |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF FAIL, rtl and electrical open (L11); top not run | L11 |
+| sign-off | SIGNOFF PASS at both levels | lane: rtl passes, electrical fails on 7 slew pins at FF (L13); top not run | L13 |
 
 ## Closed and open
 
@@ -64,7 +66,8 @@ Closed:
 - the lane bench and the top bench pass, with coverage and mutants at both levels (survivors argued in runs/function.rst), run by CI at commit c73437b;
 - the project's four-state reset simulation passes at both levels;
 - the lane's sign-off on L11 passes routing, drc, lvs, ir, slack, clocks, crossings, power, gatesim, equiv and the rest of its checks but rtl and electrical;
-- the lane's own checks on L11: SLVT share, pre-route against extracted slack (94.3%), stage margins and scan shift pass;
+- the lane's own checks on L13: SLVT share (0.36%), pre-route against extracted slack (90.1%), stage margins and scan shift (2 of 2 chains) pass;
+- the lane's rtl check passes on L13's netlist, with the packed register arrays;
 - the lane's routed ECO is a stage of its own on the router's database (5_2_drt.odb), and it splits nets whose loads miss the slew limit in the extracted timing, which repair_design cannot see (runs/lane_route.rst, L13);
 - the top's global route converges (no overflow after 4 extra passes): the router halved M7 over the lanes by its own transition-layer rule, which the global-route hook now undoes (runs/top_route.rst, Global route);
 - the top's clock tree gives the lanes a branch of their own, balances the gated branches and early leaves, and clocks the core reset synchronizer early (runs/top_route.rst, T17 to T19);
@@ -72,8 +75,9 @@ Closed:
 
 Open:
 
-- Lane: L13 (the packed arrays and the scaled layer RC) is routed with no violation, +2.0 ps setup and +6.0 ps hold extracted, and 7 slew pins on one 107-load net, which its ECO splits. Its ECO, final report and whole sign-off run are listed in runs/lane_route.rst (L13) as far as they ran; until a whole run passes, L11's open items stand in signoff/pending.
-- The lane's layer RC check (rc_compare) failed on L11; L13 is the first run with the scaled set-up and has not been checked yet.
+- Lane: electrical fails on L13, 7 pins over the slew limit at FF (worst 0.321 ns) on one 107-load net of the inverse transform. The routed ECO's split of that net stopped in its detailed route with DRT-1231 on an untouched flop's SE pin, so the ECO stage now only extracts and reports (set in flow/scripts/eco_stage.tcl, while flow/rdo_lane/finish.mk still names two rounds). The stage needs the wires of such pins' nets removed and a second route, and the flow a fanout cap so that such nets do not form (runs/lane_route.rst, L13).
+- The lane's layer RC check fails on L13 at the edge: C +5.0% on M5 against 5%, and M2 has too few nets to judge.
+- The lane's hand-off views have not been written from L13, and `make checks-lane` was run as its single commands, not through make.
 - The top (T20) misses setup by 16.4 ps (input budgets into the ec_port gated branch) and hold by 14.3 ps after its global route's repair, and its free register tree stays 20 to 40 ps later than the gated branches at FF (runs/top_route.rst, T20). It has not been detail-routed, so every top item of signoff/pending is open, as are flat timing and the top's scan shift.
 - The lane's detailed route takes 3 h 10 min at 8 threads, so `make signoff` from an empty build/ does not fit one working session and has not been run to its end.
 - The lane is 2.8 times the requirements' estimate of 24,000 cells, so the block holds 24 SRAMs instead of 32.
