@@ -633,3 +633,35 @@ The scaled set-up brought R to within 3% of OpenRCX on every measured
 layer. The slack correlation fell from 94.3% to 90.1%, just above its bar,
 because the estimate at global route is now pessimistic on a few paths
 (up to 140.4 ps) where it was optimistic before.
+
+L13 Sign-off
+============
+
+L13 had a whole ``signoff run signoff/rdo_lane.toml -j 8 --record`` at
+commit 8fff25a, which took 24 minutes:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 345 s
+           fail slew/func/FF: 7 pins over; worst u_ixfm/_34844_/C 0.321 ns (at most 0.32), u_ixfm/_33634_/A 0.3207 ns (at most 0.32)
+   PASS  rtl          6 of 6 items passed, 662 s
+   SIGNOFF FAIL rdo_lane (not signed off): 26 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The rtl check passes on the packed register arrays, which L11 failed. The
+only failing item is the slew at FF on the one net that the ECO would have
+split; SS and TT pass. The run's figures, against L11's:
+
+======================  ===================  ===================
+figure                  L13                  L11
+======================  ===================  ===================
+setup, worst (SS)       +2.0 ps              +2.3 ps
+hold, worst (FF)        +6.0 ps              +3.7 ps
+clock latency, skew     270 ps, 54.3 ps      282 ps, 50.1 ps
+IR drop                 0.37% (2.6 mV)       0.42%
+power                   56.1 mW              56.1 mW
+DRC violations          0                    0
+wire length             413,841 um           \-
+failed checks           electrical           rtl, electrical
+======================  ===================  ===================
+
+The lane's hand-off views were not written from L13 in this session.

@@ -30,8 +30,8 @@ went through a whole `signoff run` at commit 8fff25a. Its rtl check now
 passes. Its electrical check fails on 7 pins over the 0.32 ns slew limit at
 FF (worst 0.321 ns), all on one 107-load net of the inverse transform,
 because the routed ECO that splits such nets stopped with DRT-1231 and now
-only extracts and reports. The run's remaining checks and its verdict are
-in runs/lane_route.rst (L13). The top has not been detail-routed: its
+only extracts and reports. The verdict was SIGNOFF FAIL with 26 checks
+passed and electrical the only failure (runs/lane_route.rst, L13 Sign-off). The top has not been detail-routed: its
 latest run, T20 (commit b064a19, on L11's routed lane views), ended its
 global route with no overflow. The figures below come from the runs named
 in the last column, whose records are in runs/. The function figures were
@@ -39,21 +39,21 @@ measured by CI at commit c73437b.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +2.0 ps extracted after routing (L13), +2.3 ps at sign-off (L11); +40.5 ps placed, +10.7 ps after the clock tree, +5.8 ps at global route (L13); top -16.4 ps after the global route's repair (T20) | L11, L13, T20 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +6.0 ps extracted after routing (L13), +3.7 ps at sign-off (L11); top -14.3 ps after the global route's repair (T20) | L11, L13, T20 |
-| clock tree | reported | lane insertion 282 ps at SS, skew 50.1 ps (L11); top registers' mean 559 ps at SS, lanes within 15 ps of it at SS and 30 ps at FF (T20) | L11, T20 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +2.0 ps at sign-off (L13); +40.5 ps placed, +10.7 ps after the clock tree, +5.8 ps at global route (L13); top -16.4 ps after the global route's repair (T20) | L11, L13, T20 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +6.0 ps at sign-off (L13); top -14.3 ps after the global route's repair (T20) | L11, L13, T20 |
+| clock tree | reported | lane latency 270 ps, skew 54.3 ps (L13); top registers' mean 559 ps at SS, lanes within 15 ps of it at SS and 30 ps at FF (T20) | L11, T20 |
 | throughput | one CU per 800 cycles | 460 cycles per CU | top bench workload |
 | decision loop | 7 cycles at most | 6 cycles from the lane's cost to the next header | RTL, spec 10.1 |
 | port budgets | MC 360, FF 450, EC 410, LF 360, AXI 910 ps | in the SDC of each mode; the lane's sign-off passes its port checks (L11) | L11 |
 | SLVT share | 28% of cells at most | lane 0.36% (L13) | L13 |
 | lane utilization | 52% at RTL freeze | 52.2% placed, 54.9% after the clock tree (L13) | L13 |
 | top outline and channels | 2:1, channels 12 um at most | 601.6 x 300.8 um, channels under 12 um | T9 |
-| static IR drop | lane 0.5%, top 1.5% | lane 0.42% (L11); top 1.46% VSS, an early estimate | L11, I2 |
-| dynamic power | reported | lane 56.1 mW in the sign-off workload, 28.5 mW of it in the SRAMs (L11) | L11 |
+| static IR drop | lane 0.5%, top 1.5% | lane 0.37% (L13); top 1.46% VSS, an early estimate | L13, I2 |
+| dynamic power | reported | lane 56.1 mW in the sign-off workload, 28.5 mW of it in the SRAMs (L13) | L13 |
 | layer RC against OpenRCX | within 5% per layer | R within 3.0% on M3 to M6, C within 1.6% but +5.0% on M5, M2 too few nets to judge (L13; L11 R 19 to 33% low) | L13 |
 | pre-route against extracted slack | 35 ps on 90% of 1,000 endpoints | 90.1% (L13; L11 94.3%) | L13 |
 | stage margins | drift within each margin | within every margin (L13) | L13 |
-| routing and DRC | no violation | lane 0 router violations (L13), 0 DRC violations (L11); top global route without overflow (T20) | L11, L13, T20 |
+| routing and DRC | no violation | lane 0 router and 0 DRC violations (L13); top global route without overflow (T20) | L11, L13, T20 |
 | size | about 209,000 cells, 32 SRAMs | 428,724 cells, 24 SRAMs (six lanes) | L1 |
 | sign-off | SIGNOFF PASS at both levels | lane: rtl passes, electrical fails on 7 slew pins at FF (L13); top not run | L13 |
 
@@ -65,7 +65,7 @@ Closed:
 - the bit-exact reference model and the RTL of both levels, with LANES = 6 set from the first synthesis; the RTL is frozen at commit 36cb993 (spec section 11.4), with a lane outline of 190.512 x 128.79 um (24,536.0 um2) and a top outline of 601.56 x 300.78 um (180,937.2 um2), and four changes after the freeze, each with its reason from a run (spec section 11.4), the last being the packed register arrays of the lane's datapath units (commit 756d55d), whose synthesis netlist passes the sign-off rtl check (10,142 of 10,142 registers);
 - the lane bench and the top bench pass, with coverage and mutants at both levels (survivors argued in runs/function.rst), run by CI at commit c73437b;
 - the project's four-state reset simulation passes at both levels;
-- the lane's sign-off on L11 passes routing, drc, lvs, ir, slack, clocks, crossings, power, gatesim, equiv and the rest of its checks but rtl and electrical;
+- the lane's sign-off on L13 passes 26 checks, among them rtl, routing, drc, lvs, ir, slack, clocks, crossings, power, gatesim and equiv, and fails electrical alone;
 - the lane's own checks on L13: SLVT share (0.36%), pre-route against extracted slack (90.1%), stage margins and scan shift (2 of 2 chains) pass;
 - the lane's rtl check passes on L13's netlist, with the packed register arrays;
 - the lane's routed ECO is a stage of its own on the router's database (5_2_drt.odb), and it splits nets whose loads miss the slew limit in the extracted timing, which repair_design cannot see (runs/lane_route.rst, L13);
