@@ -26,6 +26,7 @@ L9   lane   GDS             +9.3    0       +3.4    0         1       10,368  la
 L10  lane   detailed route  +0.5    \-      +10.0   0         20,794  \-      lane_route.rst
 L11  lane   detailed route  +2.3    \-      +3.7    0         0       10,368  lane_route.rst
 L12  lane   clock tree      +4.6    0       \-      \-        \-      10,442  lane_route.rst
+L13  lane   GDS             +2.0    0       +6.0    0         0       10,354  lane_route.rst
 T1   top    placement       \-      \-      +0.4    53.9%     \-      14,080  top_place.rst
 T2   top    global route    -390.4  -21900  0       0         \-      4,657   top_place.rst
 T3   top    clock tree      -173.2  -3130   -0.4    \-        \-      5,848   top_place.rst
@@ -57,7 +58,7 @@ count of overflowed gcells of its last congestion report. L7 was stopped in
 the eighteenth iteration of detailed routing; its WNS is the global-route
 figure, its DRC count the router's count after its fifteenth iteration,
 and its area that of the global-route database less the SRAMs. L8 was
-stopped in pin access. L11's WNS and hold are those of the ECO's extraction after its detailed route, its DRC count the router's last, and its area that of the clock-tree database (runs/lane_route.rst, L11). L12's area is that of its clock-tree database. L10 was stopped by a restart of the machine in its detailed route; its WNS and hold are the global-route figures and its DRC count that of the first iteration. L9's WNS and hold are the final report's figures
+stopped in pin access. L11's WNS and hold are those of the ECO's extraction after its detailed route, its DRC count the router's last, and its area that of the clock-tree database (runs/lane_route.rst, L11). L12's area is that of its clock-tree database. L13's WNS, hold, DRC count and area are those of its sign-off run. L10 was stopped by a restart of the machine in its detailed route; its WNS and hold are the global-route figures and its DRC count that of the first iteration. L9's WNS and hold are the final report's figures
 on the extracted lane, its DRC count the router's count after its 20th
 iteration, and its area that of the clock-tree database. T10's WNS, TNS and hold are those
 after the repairs at global route; the stage then stopped with GRT-0232

@@ -39,12 +39,12 @@ measured by CI at commit c73437b.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +2.0 ps at sign-off (L13); +40.5 ps placed, +10.7 ps after the clock tree, +5.8 ps at global route (L13); top -16.4 ps after the global route's repair (T20) | L11, L13, T20 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +6.0 ps at sign-off (L13); top -14.3 ps after the global route's repair (T20) | L11, L13, T20 |
-| clock tree | reported | lane latency 270 ps, skew 54.3 ps (L13); top registers' mean 559 ps at SS, lanes within 15 ps of it at SS and 30 ps at FF (T20) | L11, T20 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +2.0 ps at sign-off (L13); +40.5 ps placed, +10.7 ps after the clock tree, +5.8 ps at global route (L13); top -16.4 ps after the global route's repair (T20) | L13, T20 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +6.0 ps at sign-off (L13); top -14.3 ps after the global route's repair (T20) | L13, T20 |
+| clock tree | reported | lane latency 270 ps, skew 54.3 ps (L13); top registers' mean 559 ps at SS, lanes within 15 ps of it at SS and 30 ps at FF (T20) | L13, T20 |
 | throughput | one CU per 800 cycles | 460 cycles per CU | top bench workload |
 | decision loop | 7 cycles at most | 6 cycles from the lane's cost to the next header | RTL, spec 10.1 |
-| port budgets | MC 360, FF 450, EC 410, LF 360, AXI 910 ps | in the SDC of each mode; the lane's sign-off passes its port checks (L11) | L11 |
+| port budgets | MC 360, FF 450, EC 410, LF 360, AXI 910 ps | in the SDC of each mode; the lane's sign-off passes its port checks (L13) | L13 |
 | SLVT share | 28% of cells at most | lane 0.36% (L13) | L13 |
 | lane utilization | 52% at RTL freeze | 52.2% placed, 54.9% after the clock tree (L13) | L13 |
 | top outline and channels | 2:1, channels 12 um at most | 601.6 x 300.8 um, channels under 12 um | T9 |
@@ -53,7 +53,7 @@ measured by CI at commit c73437b.
 | layer RC against OpenRCX | within 5% per layer | R within 3.0% on M3 to M6, C within 1.6% but +5.0% on M5, M2 too few nets to judge (L13; L11 R 19 to 33% low) | L13 |
 | pre-route against extracted slack | 35 ps on 90% of 1,000 endpoints | 90.1% (L13; L11 94.3%) | L13 |
 | stage margins | drift within each margin | within every margin (L13) | L13 |
-| routing and DRC | no violation | lane 0 router and 0 DRC violations (L13); top global route without overflow (T20) | L11, L13, T20 |
+| routing and DRC | no violation | lane 0 router and 0 DRC violations (L13); top global route without overflow (T20) | L13, T20 |
 | size | about 209,000 cells, 32 SRAMs | 428,724 cells, 24 SRAMs (six lanes) | L1 |
 | sign-off | SIGNOFF PASS at both levels | lane: rtl passes, electrical fails on 7 slew pins at FF (L13); top not run | L13 |
 
