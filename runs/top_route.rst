@@ -527,3 +527,50 @@ takes the top. Its first iteration had reached 60% of the die with
 10,067 violations after 62 minutes (13.9 GB), when it was stopped to end
 the session, so it wrote no database. Where the violations lie was not
 read.
+
+Clock arrivals at global route (T20)
+------------------------------------
+
+T20's clock-tree and global-route databases were read again in OpenROAD
+(one session each, L11's views): the mean clock arrival of the free
+register tree, of each clock gate's registers and of each leaf of the free
+tree, at SS and FF, on placement parasitics at the clock tree and on
+global-route parasitics at global route. Read with the same procedures
+that ``post_cts.tcl`` balances with.
+
+=========================  ==================  ==================
+figure                     clock tree          global route
+                           (placement)         (global-route RC)
+=========================  ==================  ==================
+free registers, SS         574.2 ps            650.4 ps
+branches, SS               574.2 to 618.8 ps   650.4 to 714.8 ps
+                           (44.6 ps apart)     (64.4 ps apart)
+free registers, FF         406.4 ps            475.6 ps
+branches, FF               385.8 to 408.8 ps   449.6 to 492.2 ps
+shift of a branch, SS      \-                  +63.8 to +105.2 ps
+shift of a free-tree leaf  \-                  +36.0 to +126.9 ps
+(276 leaves), SS                               (mean +81.6 ps)
+=========================  ==================  ==================
+
+The balance that ``post_cts.tcl`` builds on placement parasitics does not
+hold at global route: every branch ends 64 to 105 ps later, by an amount
+of its own, and the top's registers move about 80 ps away from the lanes,
+whose insertion comes from their views and does not move. The worst setup
+path of T20's global-route database, read in the same session, is
+``u_stream/waiting_bank_q`` to ``u_ingest/state_q[0]`` at -123.7 ps: the
+``waiting`` gate's registers are clocked at 741.7 ps and the capturing
+register at 601.0 ps. At the clock tree the same launch was 636.3 ps.
+The global-route stage had logged -16.4 ps after its setup repair, before
+its hold repair and the incremental route after it; where the other 107 ps
+came from on the way to the written database was not traced.
+
+``post_cts.tcl`` now routes the design globally with the routing stage's
+hook and arguments before it balances, reads every clock arrival on
+global-route parasitics, and lets the router follow each balance buffer
+incrementally (8 s per update on T20's database, against 225 s for the
+first route). The repair at the end of the stage reads the same
+parasitics. A session that inserts a buffer under global-route parasitics
+needs the detailed placer set up first, or the insertion stops in
+``dpl::Opendp::pointOffMacro`` (signal 8, seen in the trial on T20's
+database). The clock-tree stage has run the detailed placer before its
+hook, so the flow is not exposed to it.

@@ -4,7 +4,30 @@
 
 set ::clock_tree_built 1
 read_sdc $::env(RDO_SDC)
-estimate_parasitics -placement
+
+# ==========================================================================
+# Global-route parasitics
+# ==========================================================================
+
+# Clock arrivals are read on global-route parasitics. On T20's clock-tree
+# database the branch means read 64 to 105 ps later on the global route
+# than on placement parasitics at SS (free registers +76 ps), so that
+# branches balanced on placement parasitics ended 65 ps apart at global
+# route, and the top's registers ran about 85 ps later than the lanes,
+# whose insertion comes from their views. The global route here takes the
+# routing stage's hook and arguments. The router follows each edit
+# incrementally, and clock_parasitics routes the changed nets and
+# estimates again before each measurement.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_cts.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+proc clock_parasitics {} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
 
 set balance_limit_ps 15.0
 set allowed_ps 30.0
@@ -116,7 +139,7 @@ if {$free_root ne "NULL"} {
 
     # Step of one buffer at each corner, measured on the free tree
     add_delay_chain $delay_buffer clkbuf_regs_0_core_clk A 1 free_balance_probe
-    estimate_parasitics -placement
+    clock_parasitics
     set probed [dict create slow [branch_means $branches slow] fast [branch_means $branches fast]]
     foreach corner {slow fast} {
         dict set step $corner [expr {[dict get $probed $corner free] - [dict get $means $corner free]}]
@@ -156,7 +179,7 @@ if {$free_root ne "NULL"} {
             incr gate_buffers $best_count
         }
     }
-    estimate_parasitics -placement
+    clock_parasitics
     set means [branch_means $branches slow]
     set fast_means [branch_means $branches fast]
     utl::info FLW 1145 [format "after %d gate buffers: free registers %.1f ps, gated branches %.1f to %.1f ps at SS (FF %.1f, %.1f to %.1f)" \
@@ -196,7 +219,7 @@ if {$free_root ne "NULL"} {
         incr leaf_buffers $count
         incr delayed
     }
-    estimate_parasitics -placement
+    clock_parasitics
     set means [branch_means $leaves slow]
     utl::info FLW 1146 [format "%d of %d leaves delayed by %d buffers; leaves %.1f to %.1f ps at SS, median %.1f ps" \
         $delayed [dict size $means] $leaf_buffers [tcl::mathfunc::min {*}[dict values $means]] \
@@ -294,9 +317,9 @@ if {[info exists ::rdo_lane_clock_pins]} {
     # The nets made through odb need fresh parasitics before the repair
     # (EST-0104 otherwise).
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+    clock_parasitics
     repair_clock_nets
-    estimate_parasitics -placement
+    clock_parasitics
 
     set insertion [dict create slow [lane_insertion_ps slow] fast [lane_insertion_ps fast]]
     set register_pins {}
@@ -325,7 +348,7 @@ if {[info exists ::rdo_lane_clock_pins]} {
     while {$latest > $balance_limit_ps && $root_buffers < $max_buffers} {
         set main_root [list [add_delay_buffer $delay_buffer {*}$main_root core_clk_balance_$root_buffers] A]
         incr root_buffers
-        estimate_parasitics -placement
+        clock_parasitics
         set offsets [lane_offsets $lane_pins $register_pins $insertion]
         set previous $latest
         set latest [tcl::mathfunc::max {*}[lmap {pin values} $offsets {dict get $values slow}]]
@@ -347,7 +370,7 @@ if {[info exists ::rdo_lane_clock_pins]} {
             set name lane_balance_${index}_$count
             set load_inst [add_delay_buffer $delay_buffer $load_inst A $name]
             incr count
-            estimate_parasitics -placement
+            clock_parasitics
             set offsets [lane_offsets $lane_pins $register_pins $insertion]
             if {abs([dict get $offsets $pin_name slow]) >= $previous} {
                 break
@@ -401,9 +424,9 @@ if {$lane_net ne "NULL"} {
         $iterm connect $leaf_net
         lappend sync_pins [get_pins [[$iterm getInst] getName]/CLK]
     }
-    estimate_parasitics -placement
+    clock_parasitics
     repair_clock_nets
-    estimate_parasitics -placement
+    clock_parasitics
 
     set register_pins {}
     foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {
@@ -418,7 +441,7 @@ if {$lane_net ne "NULL"} {
     if {$count > 0} {
         add_delay_chain $delay_buffer reset_clock_leaf A $count reset_balance
     }
-    estimate_parasitics -placement
+    clock_parasitics
     sta::worst_slack_cmd max
     utl::info FLW 1148 [format "core reset synchronizer clocked at %.1f ps at SS after %d buffers, registers' mean %.1f ps" \
         [mean_clock_arrival_ps $sync_pins slow] [expr {max($count, 0)}] [mean_clock_arrival_ps $register_pins slow]]
@@ -549,7 +572,7 @@ if {[dict get $offsets slow] > $balance_limit_ps} {
     set before $offsets
     add_root_buffer $root_net $delay_buffer $added
     incr added
-    estimate_parasitics -placement
+    clock_parasitics
     set offsets [crossing_offsets $cfg_pins $core_pins]
     set step_slow [expr {[dict get $before slow] - [dict get $offsets slow]}]
     set step_fast [expr {[dict get $before fast] - [dict get $offsets fast]}]
@@ -573,7 +596,7 @@ if {[dict get $offsets slow] > $balance_limit_ps} {
         add_root_buffer $root_net $delay_buffer $added
         incr added
     }
-    estimate_parasitics -placement
+    clock_parasitics
     set offsets [crossing_offsets $cfg_pins $core_pins]
 
     # One at a time
@@ -587,7 +610,7 @@ if {[dict get $offsets slow] > $balance_limit_ps} {
         set before $offsets
         add_root_buffer $root_net $delay_buffer $added
         incr added
-        estimate_parasitics -placement
+        clock_parasitics
         set offsets [crossing_offsets $cfg_pins $core_pins]
         set step_slow [expr {[dict get $before slow] - [dict get $offsets slow]}]
         set step_fast [expr {[dict get $before fast] - [dict get $offsets fast]}]
@@ -621,7 +644,7 @@ while {[worse_offset $offsets] > $allowed_ps && $added < $max_buffers} {
         if {$cell eq ""} continue
         set trial_name ${added}_[incr trials]
         add_root_buffer $root_net $cell $trial_name cfg_clk_trial
-        estimate_parasitics -placement
+        clock_parasitics
         set trial_offsets [crossing_offsets $cfg_pins $core_pins]
         utl::info FLW 958 [format "trial %s: %.1f ps at SS, %.1f ps at FF" $cell \
             [dict get $trial_offsets slow] [dict get $trial_offsets fast]]
@@ -636,10 +659,10 @@ while {[worse_offset $offsets] > $allowed_ps && $added < $max_buffers} {
     }
     add_root_buffer $root_net $best_cell $added
     incr added
-    estimate_parasitics -placement
+    clock_parasitics
     set offsets [crossing_offsets $cfg_pins $core_pins]
 }
-estimate_parasitics -placement
+clock_parasitics
 set offsets [crossing_offsets $cfg_pins $core_pins]
 
 dict for {corner offset} $offsets {
@@ -658,7 +681,8 @@ dict for {corner offset} $offsets {
 # counts from the new mean arrival. Setup is repaired at SS, hold at SS and
 # FF with HOLD_SLACK_MARGIN.
 read_sdc $::env(RDO_SDC)
-estimate_parasitics -placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # The chains hop between clock-gate branches, which the tree balances only
 # coarsely, so shift hold needs more buffers than the default cap of 20% of
@@ -667,9 +691,11 @@ repair_timing_helper -max_buffer_percent 50
 
 # Repair buffers over a lane are up to 95 um from a legal site. The flow
 # clears DETAIL_PLACEMENT_ARGS in this stage, so the reach is given here.
+global_route -start_incremental
 detailed_placement -max_displacement {1800 400}
 check_placement -verbose
-estimate_parasitics -placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # The flow's own report of this stage ran before this hook.
 report_metrics 4 "cts final"

@@ -192,6 +192,66 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_E
     lappend eco_drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 
+# The router's output of a detailed route is copied to a file of its own,
+# so that a stop can be read back. DRT-1231 (a pin without an access
+# point) can stop an ECO's detailed route on a net that the ECO did not
+# touch: on L13 the SE pin of an untouched flop stopped it 15 minutes in.
+# The wires of every net that the router names in such a stop are removed,
+# and the route is run again, at most RDO_ECO_DRT_TRIES times (default 4).
+# Any other stop, a stop that names no pin, or a pin that the database does
+# not hold ends the ECO.
+proc eco_drt_stop_pins {log_file} {
+    set pins {}
+    set handle [open $log_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+            if {$pin ni $pins} {
+                lappend pins $pin
+            }
+        }
+    }
+    close $handle
+    return $pins
+}
+
+proc eco_detailed_route {block drt_args log_base} {
+    set tries [expr {[info exists ::env(RDO_ECO_DRT_TRIES)] ? $::env(RDO_ECO_DRT_TRIES) : 4}]
+    for {set try 1} {$try <= $tries} {incr try} {
+        set log_file ${log_base}_drt_$try.log
+        utl::teeFileBegin $log_file
+        set failed [catch {detailed_route {*}$drt_args} message]
+        utl::teeFileEnd
+        if {!$failed} {
+            return
+        }
+        if {$message ne "DRT-1231"} {
+            error "detailed route stopped: $message"
+        }
+        set pins [eco_drt_stop_pins $log_file]
+        if {[llength $pins] == 0} {
+            error "detailed route stopped with DRT-1231 and its log names no pin"
+        }
+        set nets 0
+        foreach pin $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} {
+                error "DRT-1231 names $pin, which is no instance pin of the database"
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                error "DRT-1231 names $pin, which is on no net"
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr nets
+            }
+        }
+        utl::info FLW 983 "ECO detailed route $try stopped with DRT-1231 on [join $pins {, }]; wires of $nets nets removed, routing again"
+    }
+    error "detailed route stopped with DRT-1231 in each of $tries tries"
+}
+
 proc eco_run {block rounds hold_margin spef drt_args} {
     for {set round 1} {$round <= $rounds} {incr round} {
         eco_extract $spef
@@ -256,7 +316,7 @@ proc eco_run {block rounds hold_margin spef drt_args} {
             utl::info FLW 984 "ECO round $round: the repairs changed nothing, no routing"
             return
         }
-        detailed_route {*}$drt_args
+        eco_detailed_route $block $drt_args [file rootname $spef]_r$round
         if {![design_is_routed]} {
             utl::error FLW 992 "ECO round $round left the design unrouted"
         }

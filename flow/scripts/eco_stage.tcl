@@ -17,12 +17,9 @@ if {![grt::have_routes]} {
     utl::error FLW 995 "$eco_in holds no global route guides"
 }
 
-# Extraction and report only, whatever RDO_ECO_ROUNDS the lane's settings
-# give: on L13 the round's detailed route of four changed nets stopped 15
-# minutes in with DRT-1231 (no access point on an untouched flop's SE pin).
-# A round needs the wires of such pins' nets removed and a second route
-# before it can run again.
-set ::env(RDO_ECO_ROUNDS) 0
+# The rounds are those of the lane's settings (RDO_ECO_ROUNDS). A
+# detailed route that stops on a pin without access point is run again
+# with that pin's net unrouted (eco_detailed_route in eco_route.tcl).
 source [file join [file dirname [info script]] eco_route.tcl]
 
 if {[info exists ::env(RDO_ECO_DRY)] && $::env(RDO_ECO_DRY) == 1} {
