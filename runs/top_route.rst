@@ -552,6 +552,12 @@ shift of a free-tree leaf  \-                  +36.0 to +126.9 ps
 (276 leaves), SS                               (mean +81.6 ps)
 =========================  ==================  ==================
 
+The global-route column reads the routes that the database keeps as
+guides. A fresh global route of the clock-tree database, with the routing
+stage's hook, read the same: free registers 644.1 ps at SS, branches 644.1
+to 719.7 ps, each branch +69.9 to +107.3 ps and each leaf +40.9 to +112.5
+ps from its placement figure.
+
 The balance that ``post_cts.tcl`` builds on placement parasitics does not
 hold at global route: every branch ends 64 to 105 ps later, by an amount
 of its own, and the top's registers move about 80 ps away from the lanes,

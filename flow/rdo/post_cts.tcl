@@ -15,11 +15,13 @@ read_sdc $::env(RDO_SDC)
 # branches balanced on placement parasitics ended 65 ps apart at global
 # route, and the top's registers ran about 85 ps later than the lanes,
 # whose insertion comes from their views. The global route here takes the
-# routing stage's hook and arguments. The router follows each edit
-# incrementally, and clock_parasitics routes the changed nets and
-# estimates again before each measurement.
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_cts.rpt
+# routing stage's hook (pre_grt.tcl beside this file) and the congestion
+# iterations of its GLOBAL_ROUTE_ARGS; the flow clears both variables in
+# this stage. The router follows each edit incrementally, and
+# clock_parasitics routes the changed nets and estimates again before each
+# measurement.
+source [file join [file dirname [info script]] pre_grt.tcl]
+global_route -congestion_iterations 50 -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_cts.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 

@@ -80,7 +80,7 @@ top-place: top-floorplan
 	$(call top_stage,place,do-place,floorplan,dont_use.txt,flow/rdo/pre_place.tcl flow/rdo/scan_stitch.tcl flow/rdo/post_detail_place.tcl)
 
 top-cts: top-place
-	$(call top_stage,cts,do-cts,place,dont_use.txt,flow/rdo/pre_cts.tcl flow/rdo/post_cts.tcl $(TECH)/clock_buffers.txt)
+	$(call top_stage,cts,do-cts,place,dont_use.txt,flow/rdo/pre_cts.tcl flow/rdo/post_cts.tcl flow/rdo/pre_grt.tcl $(TECH)/clock_buffers.txt)
 
 # Global route alone, to judge overflow and timing before detailed routing.
 top-grt: top-cts

@@ -195,11 +195,15 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_E
 # The router's output of a detailed route is copied to a file of its own,
 # so that a stop can be read back. DRT-1231 (a pin without an access
 # point) can stop an ECO's detailed route on a net that the ECO did not
-# touch: on L13 the SE pin of an untouched flop stopped it 15 minutes in.
-# The wires of every net that the router names in such a stop are removed,
-# and the route is run again, at most RDO_ECO_DRT_TRIES times (default 4).
-# Any other stop, a stop that names no pin, or a pin that the database does
-# not hold ends the ECO.
+# touch: on L13 the SE pin of an untouched flop stopped it 7 minutes into
+# its first iteration. A second detailed_route in the same session starts
+# from the router's own state of the stopped one (560 violations at half of
+# its first iteration on L13, and a second pin without access), so the
+# pins are listed in RDO_ECO_PIN_FILE and the stage runs again from the
+# router's database: the nets of the listed pins then lose their wires
+# with the ECO's own nets (eco_listed_nets) and are routed with them. The
+# mark RDO_ECO_RETRY tells the caller to run the stage again. Any other
+# stop, or a DRT-1231 that names no pin, ends the ECO.
 proc eco_drt_stop_pins {log_file} {
     set pins {}
     set handle [open $log_file]
@@ -214,42 +218,67 @@ proc eco_drt_stop_pins {log_file} {
     return $pins
 }
 
-proc eco_detailed_route {block drt_args log_base} {
-    set tries [expr {[info exists ::env(RDO_ECO_DRT_TRIES)] ? $::env(RDO_ECO_DRT_TRIES) : 4}]
-    for {set try 1} {$try <= $tries} {incr try} {
-        set log_file ${log_base}_drt_$try.log
-        utl::teeFileBegin $log_file
-        set failed [catch {detailed_route {*}$drt_args} message]
-        utl::teeFileEnd
-        if {!$failed} {
-            return
-        }
-        if {$message ne "DRT-1231"} {
-            error "detailed route stopped: $message"
-        }
-        set pins [eco_drt_stop_pins $log_file]
-        if {[llength $pins] == 0} {
-            error "detailed route stopped with DRT-1231 and its log names no pin"
-        }
-        set nets 0
-        foreach pin $pins {
-            set iterm [$block findITerm $pin]
-            if {$iterm eq "NULL"} {
-                error "DRT-1231 names $pin, which is no instance pin of the database"
-            }
-            set net [$iterm getNet]
-            if {$net eq "NULL"} {
-                error "DRT-1231 names $pin, which is on no net"
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr nets
+proc eco_listed_pins {} {
+    set pins {}
+    if {[info exists ::env(RDO_ECO_PIN_FILE)] && [file exists $::env(RDO_ECO_PIN_FILE)]} {
+        set handle [open $::env(RDO_ECO_PIN_FILE)]
+        foreach line [split [read $handle] "\n"] {
+            set line [string trim $line]
+            if {$line ne "" && $line ni $pins} {
+                lappend pins $line
             }
         }
-        utl::info FLW 983 "ECO detailed route $try stopped with DRT-1231 on [join $pins {, }]; wires of $nets nets removed, routing again"
+        close $handle
     }
-    error "detailed route stopped with DRT-1231 in each of $tries tries"
+    return $pins
+}
+
+# Nets of the pins listed by earlier runs of the stage
+proc eco_listed_nets {block} {
+    set nets {}
+    foreach pin [eco_listed_pins] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "the pin list names $pin, which is no instance pin of the database"
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "the pin list names $pin, which is on no net"
+        }
+        lappend nets $net
+    }
+    return $nets
+}
+
+proc eco_detailed_route {block drt_args log_file} {
+    utl::teeFileBegin $log_file
+    set failed [catch {detailed_route {*}$drt_args} message]
+    utl::teeFileEnd
+    if {!$failed} {
+        return
+    }
+    if {$message ne "DRT-1231"} {
+        error "detailed route stopped: $message"
+    }
+    set pins [eco_drt_stop_pins $log_file]
+    if {[llength $pins] == 0} {
+        error "detailed route stopped with DRT-1231 and its log names no pin"
+    }
+    if {![info exists ::env(RDO_ECO_PIN_FILE)] || ![info exists ::env(RDO_ECO_RETRY)]} {
+        error "detailed route stopped with DRT-1231 on [join $pins {, }], and no pin file is set"
+    }
+    set listed [eco_listed_pins]
+    set handle [open $::env(RDO_ECO_PIN_FILE) a]
+    foreach pin $pins {
+        if {$pin in $listed} {
+            close $handle
+            error "DRT-1231 on $pin, whose net was routed again already"
+        }
+        puts $handle $pin
+    }
+    close $handle
+    close [open $::env(RDO_ECO_RETRY) w]
+    error "detailed route stopped with DRT-1231 on [join $pins {, }]; listed for the next run of the stage"
 }
 
 proc eco_run {block rounds hold_margin spef drt_args} {
@@ -300,7 +329,11 @@ proc eco_run {block rounds hold_margin spef drt_args} {
             $inst setPlacementStatus PLACED
         }
         set touched [eco_touched_nets $block $before]
-        foreach net $touched {
+        set listed [expr {$round == 1 ? [eco_listed_nets $block] : {}}]
+        if {[llength $listed] > 0} {
+            utl::info FLW 983 "ECO round $round: [llength $listed] nets of pins without access point in earlier runs are routed again too"
+        }
+        foreach net [concat $touched $listed] {
             set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
@@ -316,7 +349,7 @@ proc eco_run {block rounds hold_margin spef drt_args} {
             utl::info FLW 984 "ECO round $round: the repairs changed nothing, no routing"
             return
         }
-        eco_detailed_route $block $drt_args [file rootname $spef]_r$round
+        eco_detailed_route $block $drt_args [file rootname $spef]_r${round}_drt.log
         if {![design_is_routed]} {
             utl::error FLW 992 "ECO round $round left the design unrouted"
         }

@@ -9,6 +9,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_in [expr {[info exists ::env(RDO_ECO_IN)] ? $::env(RDO_ECO_IN) : "5_2_drt.odb"}]
 file delete -force $::env(RESULTS_DIR)/5_2_eco.ok
+# Pins without access point found by earlier runs of this stage, and the
+# mark that asks the caller for another run (eco_route.tcl)
+set ::env(RDO_ECO_PIN_FILE) $::env(RESULTS_DIR)/5_2_eco_drt_pins.txt
+set ::env(RDO_ECO_RETRY) $::env(RESULTS_DIR)/5_2_eco.retry
+file delete -force $::env(RDO_ECO_RETRY)
 load_design $eco_in 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
@@ -17,9 +22,7 @@ if {![grt::have_routes]} {
     utl::error FLW 995 "$eco_in holds no global route guides"
 }
 
-# The rounds are those of the lane's settings (RDO_ECO_ROUNDS). A
-# detailed route that stops on a pin without access point is run again
-# with that pin's net unrouted (eco_detailed_route in eco_route.tcl).
+# The rounds are those of the lane's settings (RDO_ECO_ROUNDS).
 source [file join [file dirname [info script]] eco_route.tcl]
 
 if {[info exists ::env(RDO_ECO_DRY)] && $::env(RDO_ECO_DRY) == 1} {
