@@ -77,19 +77,27 @@ lane-route: lane-grt
 	$(call lane_stage,drt,do-5_2_route,grt,dont_use.txt,flow/rdo_lane/finish.mk,8,mv $(LANE_RESULTS)/5_2_route.odb $(LANE_RESULTS)/5_2_drt.odb)
 
 # Timing and slew ECO on the routed database (scripted stage), then the
-# fillers. The ECO writes 5_2_route.odb, which the fill step reads. ORFS
-# 'run' pipes through tee, so success is judged by the script's own mark.
-# A run that stops on pins without access point lists them and leaves the
-# mark 5_2_eco.retry; the stage then runs again from the router's database,
-# at most three more times (flow/scripts/eco_route.tcl).
-LANE_ECO_AGAIN = ( for try in 2 3 4; do \
-	    test -f $(LANE_RESULTS)/5_2_eco.retry || break; \
-	    $(LANE_ORFS) NUM_CORES=8 DONT_USE_CELLS="$$(cat $(TECH)/dont_use.txt)" run \
-	        RUN_SCRIPT=$(ROOT)/flow/scripts/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_eco_$$try; \
-	done )
+# fillers. The ECO writes 5_2_route.odb, which the fill step reads, and the
+# mark 5_2_eco.ok when it ends. A run that stops on pins without access
+# point lists them and leaves the mark 5_2_eco.retry; the stage then runs
+# again from the router's database, at most four runs in all
+# (flow/scripts/eco_route.tcl).
+LANE_ECO_INPUTS := flow/rdo_lane/finish.mk flow/scripts/eco_stage.tcl flow/scripts/eco_route.tcl \
+                   flow/rdo_lane/pre_fill.tcl
+LANE_ECO_RUN     = $(LANE_ORFS) NUM_CORES=8 DONT_USE_CELLS="$$(cat $(TECH)/dont_use.txt)" run \
+                   RUN_SCRIPT=$(ROOT)/flow/scripts/eco_stage.tcl
 
 lane-eco: lane-route
-	$(call lane_stage,eco,run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_eco,drt,dont_use.txt,flow/rdo_lane/finish.mk flow/scripts/eco_stage.tcl flow/scripts/eco_route.tcl flow/rdo_lane/pre_fill.tcl,8,$(LANE_ECO_AGAIN) && test -f $(LANE_RESULTS)/5_2_eco.ok && $(LANE_ORFS) NUM_CORES=8 do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(STAGE) begin eco --design rdo_lane --work $(LANE_WORK) --previous drt \
+	    --salt "$(TOOLS) $$(cat $(TECH)/dont_use.txt)" $(LANE_COMMON) $(TECH)/dont_use.txt $(LANE_ECO_INPUTS) || \
+	{ test $$? -eq 3 && \
+	  for try in 1 2 3 4; do \
+	      $(LANE_ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_$$try; \
+	      test -f $(LANE_RESULTS)/5_2_eco.retry || break; \
+	  done; \
+	  test -f $(LANE_RESULTS)/5_2_eco.ok && \
+	  $(LANE_ORFS) NUM_CORES=8 do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  $(STAGE) end eco --design rdo_lane --work $(LANE_WORK); }
 
 lane-finish: lane-eco
 	$(call lane_stage,finish,do-finish do-gds,eco,dont_use.txt,flow/rdo_lane/finish.mk flow/rdo_lane/final_report.tcl,8)

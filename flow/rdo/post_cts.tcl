@@ -14,22 +14,30 @@ read_sdc $::env(RDO_SDC)
 # than on placement parasitics at SS (free registers +76 ps), so that
 # branches balanced on placement parasitics ended 65 ps apart at global
 # route, and the top's registers ran about 85 ps later than the lanes,
-# whose insertion comes from their views. The global route here takes the
-# routing stage's hook (pre_grt.tcl beside this file) and the congestion
-# iterations of its GLOBAL_ROUTE_ARGS; the flow clears both variables in
-# this stage. The router follows each edit incrementally, and
-# clock_parasitics routes the changed nets and estimates again before each
-# measurement.
-source [file join [file dirname [info script]] pre_grt.tcl]
-global_route -congestion_iterations 50 -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_cts.rpt
-estimate_parasitics -global_routing
-global_route -start_incremental
-
+# whose insertion comes from their views. The branches that this hook
+# builds (lanes, reset synchronizer) are built first on placement
+# parasitics, since repair_clock_nets stops with EST-0104 (inconsistent
+# parasitics state) once the router follows edits, and a second full
+# global route in the session did not converge (27 extra passes, run T21).
+# The design is then routed once, with the routing stage's hook (pre_grt.tcl
+# beside this file) and the congestion iterations of its GLOBAL_ROUTE_ARGS,
+# which the flow clears in this stage. The router follows each balance
+# buffer incrementally, and clock_parasitics routes the changed nets and
+# estimates again before each measurement.
 proc clock_parasitics {} {
     global_route -end_incremental
     estimate_parasitics -global_routing
     global_route -start_incremental
 }
+
+proc clock_route_start {} {
+    source [file join $::rdo_post_cts_dir pre_grt.tcl]
+    global_route -congestion_iterations 50 -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_cts.rpt
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+set ::rdo_post_cts_dir [file dirname [info script]]
+estimate_parasitics -placement
 
 set balance_limit_ps 15.0
 set allowed_ps 30.0
@@ -115,6 +123,99 @@ proc branch_means {branches corner} {
     return $means
 }
 
+
+# ==========================================================================
+# Branches built before the global route
+# ==========================================================================
+
+# Lane branch and core reset synchronizer leaf (their balance follows the
+# gated branches below)
+set block [ord::get_db_block]
+if {[info exists ::rdo_lane_clock_pins]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clock_cell [lindex [split [string trim $::env(CTS_BUF_LIST)]] end]
+    set master [[ord::get_db] findMaster $clock_cell]
+    set port [$block findBTerm core_clk]
+    set port_net [$port getNet]
+    set core [$block getCoreArea]
+
+    # Root and leaves, each leaf just outside its lane's pin
+    set lane_net [odb::dbNet_create $block core_clk_lanes]
+    $lane_net setSigType CLOCK
+    set root [odb::dbInst_create $block $master lane_clock_root]
+    [$root findITerm A] connect $port_net
+    [$root findITerm Y] connect $lane_net
+
+    set lane_pins {}
+    set leaf_x {}
+    set leaf_y {}
+    set index 0
+    foreach entry $::rdo_lane_clock_pins {
+        lassign $entry inst_name pin_name
+        set lane [$block findInst $inst_name]
+        set iterm [$lane findITerm $pin_name]
+        lassign [$iterm getAvgXY] - pin_x pin_y
+        set leaf [odb::dbInst_create $block $master lane_clock_leaf_$index]
+        set leaf_net [odb::dbNet_create $block core_clk_lane_$index]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $lane_net
+        [$leaf findITerm Y] connect $leaf_net
+        $iterm connect $leaf_net
+        $leaf setLocation $pin_x [expr {[[$lane getBBox] yMax] + $dbu / 2}]
+        $leaf setPlacementStatus PLACED
+        lappend lane_pins [get_pins [join $entry /]]
+        lappend leaf_x $pin_x
+        lappend leaf_y [expr {[[$lane getBBox] yMax] + $dbu / 2}]
+        incr index
+    }
+
+    # The root sits in the band at the middle of the lane columns, so that
+    # the leaves are about equally far from it.
+    set root_x [expr {round(([tcl::mathfunc::min {*}$leaf_x] + [tcl::mathfunc::max {*}$leaf_x]) / 2.0)}]
+    $root setLocation $root_x [tcl::mathfunc::max {*}$leaf_y]
+    $root setPlacementStatus PLACED
+    # The nets made through odb need fresh parasitics before the repair
+    # (EST-0104 otherwise).
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    repair_clock_nets
+    estimate_parasitics -placement
+}
+
+set reset_skew_ps 130.0
+set lane_net [$block findNet core_clk_lanes]
+if {$lane_net ne "NULL"} {
+    set reset_pins {}
+    foreach inst [$block getInsts] {
+        if {[string match "u_core_reset_sync/*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            lappend reset_pins [$inst findITerm CLK]
+        }
+    }
+    if {[llength $reset_pins] != 2} {
+        utl::error FLW 1147 "expected the two stages of the core reset synchronizer, found [llength $reset_pins]"
+    }
+    set clock_cell [lindex [split [string trim $::env(CTS_BUF_LIST)]] end]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $clock_cell] reset_clock_leaf]
+    set leaf_net [odb::dbNet_create $block core_clk_reset_sync]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $lane_net
+    [$leaf findITerm Y] connect $leaf_net
+    lassign [[[lindex $reset_pins 0] getInst] getLocation] x y
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    set sync_pins {}
+    foreach iterm $reset_pins {
+        $iterm disconnect
+        $iterm connect $leaf_net
+        lappend sync_pins [get_pins [[$iterm getInst] getName]/CLK]
+    }
+    estimate_parasitics -placement
+    repair_clock_nets
+    estimate_parasitics -placement
+}
+
+clock_route_start
 
 set block [ord::get_db_block]
 set free_root [$block findInst clkbuf_regs_0_core_clk]
@@ -273,56 +374,6 @@ proc lane_offsets {lane_pins register_pins insertion} {
 }
 
 if {[info exists ::rdo_lane_clock_pins]} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set clock_cell [lindex [split [string trim $::env(CTS_BUF_LIST)]] end]
-    set master [[ord::get_db] findMaster $clock_cell]
-    set port [$block findBTerm core_clk]
-    set port_net [$port getNet]
-    set core [$block getCoreArea]
-
-    # Root and leaves, each leaf just outside its lane's pin
-    set lane_net [odb::dbNet_create $block core_clk_lanes]
-    $lane_net setSigType CLOCK
-    set root [odb::dbInst_create $block $master lane_clock_root]
-    [$root findITerm A] connect $port_net
-    [$root findITerm Y] connect $lane_net
-
-    set lane_pins {}
-    set leaf_x {}
-    set leaf_y {}
-    set index 0
-    foreach entry $::rdo_lane_clock_pins {
-        lassign $entry inst_name pin_name
-        set lane [$block findInst $inst_name]
-        set iterm [$lane findITerm $pin_name]
-        lassign [$iterm getAvgXY] - pin_x pin_y
-        set leaf [odb::dbInst_create $block $master lane_clock_leaf_$index]
-        set leaf_net [odb::dbNet_create $block core_clk_lane_$index]
-        $leaf_net setSigType CLOCK
-        [$leaf findITerm A] connect $lane_net
-        [$leaf findITerm Y] connect $leaf_net
-        $iterm connect $leaf_net
-        $leaf setLocation $pin_x [expr {[[$lane getBBox] yMax] + $dbu / 2}]
-        $leaf setPlacementStatus PLACED
-        lappend lane_pins [get_pins [join $entry /]]
-        lappend leaf_x $pin_x
-        lappend leaf_y [expr {[[$lane getBBox] yMax] + $dbu / 2}]
-        incr index
-    }
-
-    # The root sits in the band at the middle of the lane columns, so that
-    # the leaves are about equally far from it.
-    set root_x [expr {round(([tcl::mathfunc::min {*}$leaf_x] + [tcl::mathfunc::max {*}$leaf_x]) / 2.0)}]
-    $root setLocation $root_x [tcl::mathfunc::max {*}$leaf_y]
-    $root setPlacementStatus PLACED
-    # The nets made through odb need fresh parasitics before the repair
-    # (EST-0104 otherwise).
-    set_propagated_clock [all_clocks]
-    clock_parasitics
-    repair_clock_nets
-    clock_parasitics
-
     set insertion [dict create slow [lane_insertion_ps slow] fast [lane_insertion_ps fast]]
     set register_pins {}
     foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {
@@ -399,37 +450,14 @@ if {[info exists ::rdo_lane_clock_pins]} {
 # missed setup by 121.3 ps at SS (run T18). Both stages are clocked
 # early on purpose, from a leaf of their own on the lane branch's root net,
 # delayed to 130 ps before the registers' mean arrival.
-set reset_skew_ps 130.0
 set lane_net [$block findNet core_clk_lanes]
 if {$lane_net ne "NULL"} {
-    set reset_pins {}
+    set sync_pins {}
     foreach inst [$block getInsts] {
         if {[string match "u_core_reset_sync/*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-            lappend reset_pins [$inst findITerm CLK]
+            lappend sync_pins [get_pins [$inst getName]/CLK]
         }
     }
-    if {[llength $reset_pins] != 2} {
-        utl::error FLW 1147 "expected the two stages of the core reset synchronizer, found [llength $reset_pins]"
-    }
-    set clock_cell [lindex [split [string trim $::env(CTS_BUF_LIST)]] end]
-    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $clock_cell] reset_clock_leaf]
-    set leaf_net [odb::dbNet_create $block core_clk_reset_sync]
-    $leaf_net setSigType CLOCK
-    [$leaf findITerm A] connect $lane_net
-    [$leaf findITerm Y] connect $leaf_net
-    lassign [[[lindex $reset_pins 0] getInst] getLocation] x y
-    $leaf setLocation $x $y
-    $leaf setPlacementStatus PLACED
-    set sync_pins {}
-    foreach iterm $reset_pins {
-        $iterm disconnect
-        $iterm connect $leaf_net
-        lappend sync_pins [get_pins [[$iterm getInst] getName]/CLK]
-    }
-    clock_parasitics
-    repair_clock_nets
-    clock_parasitics
-
     set register_pins {}
     foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {
         if {[get_property [get_cells -of_objects $pin] ref_name] ne "rdo_lane"} {
