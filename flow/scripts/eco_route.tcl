@@ -7,8 +7,10 @@
 # The routed database is extracted with the kit's OpenRCX rules, as
 # sign-off extracts it, and timed at every loaded corner. If setup or hold
 # fails, or a slew or capacitance limit, the last violations are repaired
-# in place: pins over the slew limit in the extracted timing get a buffer
-# for the far part of their net, repair_design treats what it sees, and
+# in place: the driver of a net with pins over the slew limit in the
+# extracted timing is swapped to a faster threshold voltage of the same
+# footprint, which needs no routing; pins still over the limit get a
+# buffer for the far part of their net, repair_design treats what it sees, and
 # repair_timing repairs setup and hold with the extracted parasitics. New
 # and changed cells alone are legalized, the wires of every net whose pins
 # changed are removed, and the global and detailed routers route those
@@ -119,6 +121,31 @@ proc eco_pin_xy {block pin_name} {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# A driver of a net with load pins over the slew limit is first swapped to
+# the next faster threshold voltage of the same cell (L to R, R to SL).
+# The flavors share footprint and pins, so the routing stays as it is and
+# only the GDS changes. On L13 the 107-load net u_ixfm/net5425 missed the
+# limit by 1 ps at FF at 7 pins, and its BUFx10 driver swapped from L to SL
+# met it with setup and hold unchanged (read on L13's final database and
+# sign-off parasitics). Returns the number of swaps.
+proc eco_swap_slew {block} {
+    set count 0
+    dict for {net_name pins} [eco_slew_violators] {
+        set drivers [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
+        if {[llength $drivers] != 1} continue
+        set inst [$block findInst [get_full_name [get_cells -of_objects $drivers]]]
+        if {$inst eq "NULL"} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)([LR])$} $master -> stem flavor]} continue
+        set faster [[ord::get_db] findMaster ${stem}[expr {$flavor eq "L" ? "R" : "SL"}]]
+        if {$faster eq "NULL"} continue
+        $inst swapMaster $faster
+        incr count
+        utl::info FLW 982 "ECO slew: driver [$inst getName] of $net_name swapped from $master to [$faster getName]"
+    }
+    return $count
 }
 
 # The router's wires make the far end of a long net slower than any
@@ -292,6 +319,19 @@ proc eco_run {block rounds hold_margin spef drt_args} {
             $round [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews $caps]
         if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
             return
+        }
+        # Threshold-voltage swaps keep every wire, so they come before the
+        # snapshot that decides which nets are routed again.
+        if {$slews > 0 && [eco_swap_slew $block] > 0} {
+            set setup [sta::worst_slack_cmd max]
+            set hold [sta::worst_slack_cmd min]
+            set slews [sta::max_slew_violation_count]
+            set caps [sta::max_capacitance_violation_count]
+            utl::info FLW 981 [format "ECO round %d after the swaps: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations (extracted parasitics, wires unchanged)" \
+                $round [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews $caps]
+            if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
+                return
+            }
         }
         set before [eco_snapshot $block]
         global_route -start_incremental
