@@ -124,7 +124,8 @@ proc eco_pin_xy {block pin_name} {
 }
 
 # A driver of a net with load pins over the slew limit is first swapped to
-# the next faster threshold voltage of the same cell (L to R, R to SL).
+# the next faster threshold voltage of the same cell (R to L, L to SL; an
+# L to R swap on L13 raised the count from 7 to 39 pins).
 # The flavors share footprint and pins, so the routing stays as it is and
 # only the GDS changes. On L13 the 107-load net u_ixfm/net5425 missed the
 # limit by 1 ps at FF at 7 pins, and its BUFx10 driver swapped from L to SL
@@ -139,7 +140,7 @@ proc eco_swap_slew {block} {
         if {$inst eq "NULL"} continue
         set master [[$inst getMaster] getName]
         if {![regexp {^(.*_ASAP7_75t_)([LR])$} $master -> stem flavor]} continue
-        set faster [[ord::get_db] findMaster ${stem}[expr {$flavor eq "L" ? "R" : "SL"}]]
+        set faster [[ord::get_db] findMaster ${stem}[expr {$flavor eq "R" ? "L" : "SL"}]]
         if {$faster eq "NULL"} continue
         $inst swapMaster $faster
         incr count
