@@ -665,3 +665,62 @@ failed checks           electrical           rtl, electrical
 ======================  ===================  ===================
 
 The lane's hand-off views were not written from L13 in this session.
+
+L13 Routed ECO
+==============
+
+The ECO stage was run again on L13's router database (5_2_drt.odb), with
+the lane flow otherwise unchanged, to clear the 7 slew pins of the sign-off
+run. The stage's tool lines, from its logs:
+
+.. code-block:: text
+
+   [INFO FLW-0990] ECO round 1: worst setup 2.0 ps, worst hold 6.0 ps, 7 slew and 0 capacitance violations (extracted)
+   [INFO FLW-0987] ECO slew: u_ixfm/net5425, 39 of 107 loads behind BUFx10_ASAP7_75t_L at (71.7, 55.5)
+   [ERROR DRT-1231] Pin u_recon/g_entry\[3\].entry\[24\]$_DFF_P_/SE does not have access point
+
+Four tries of the split, in order:
+
+=====================================  =========================================
+try                                    result
+=====================================  =========================================
+split, second detailed_route in the    DRT-1231 again, on
+same session with the pin's net        ``u_recon/g_entry[12].entry[56]`` SE, at
+unrouted                               half of the first iteration, with 560
+                                       violations: the second route started from
+                                       the router's state of the stopped one
+split, stage run again from the        DRT-1231 on the same first pin, 7 minutes
+router's database                      into the first iteration
+split, run again with the first pin's  DRT-1231 on the second pin at half of the
+net unrouted                           first iteration (284 violations)
+split, run again with both pins' nets  first iteration complete with 787
+unrouted                               violations, second iteration still at
+                                       730 after 25 minutes; stopped
+=====================================  =========================================
+
+Both pins are scan-enable pins of ``u_recon`` flops at (27.7, 39.2) and
+(10.7, 32.1) um, far from the new buffer at (71.7, 55.5) um, each on a
+58-load scan-enable net. Why the router finds no access point there in an
+ECO session, and why an ECO of five nets leaves some 750 violations in its
+first iterations, was not found.
+
+The miss itself is 1 ps (0.321 ns against 0.32 ns at FF), so the driver
+was tried instead: read on L13's final database with the sign-off
+parasitics, the 107-load net's driver ``u_ixfm/place5429`` swapped from
+BUFx10 in LVT to BUFx10 in SLVT left no pin over the slew limit, with
+setup +2.0 ps and hold +6.0 ps unchanged. The flavors share footprint and
+pins, so no wire changes. The ECO now swaps the driver of each net with
+slew misses to the next faster flavor first (RVT to LVT, LVT to SLVT; in
+ASAP7 RVT is the slowest, and a first try that went from LVT to RVT raised
+the count from 7 to 39 pins), and splits a net only if it still misses.
+On L13 the stage then ends without routing:
+
+.. code-block:: text
+
+   [INFO FLW-0982] ECO slew: driver u_ixfm/place5429 of u_ixfm/net5425 swapped from BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_SL
+   [INFO FLW-0981] ECO round 1 after the swaps: worst setup 2.0 ps, worst hold 6.0 ps, 0 slew and 0 capacitance violations (extracted parasitics, wires unchanged)
+
+The split's path stays in the ECO for misses that a swap cannot clear. It
+now lists the pins of a DRT-1231 stop and leaves a mark, and make runs the
+stage again from the router's database with those pins' nets unrouted, up
+to four runs; on L13 that path did not converge, as the table shows.
