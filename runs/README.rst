@@ -47,6 +47,7 @@ T17  top    clock tree      -116.3  \-      \-      \-        \-      \-      to
 T18  top    clock tree      -109.6  \-      \-      \-        \-      \-      top_route.rst
 T19  top    clock tree      -40.4   \-      \-      \-        \-      \-      top_route.rst
 T20  top    global route    -16.4   -648    -14.3   0         \-      \-      top_route.rst
+T21  top    global route    -54.5   -4,252  +4.8    0         \-      \-      top_route.rst
 I1   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 I2   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 ===  =====  ==============  ======  ======  ======  ========  ======  ======  ==============
@@ -58,14 +59,14 @@ count of overflowed gcells of its last congestion report. L7 was stopped in
 the eighteenth iteration of detailed routing; its WNS is the global-route
 figure, its DRC count the router's count after its fifteenth iteration,
 and its area that of the global-route database less the SRAMs. L8 was
-stopped in pin access. L11's WNS and hold are those of the ECO's extraction after its detailed route, its DRC count the router's last, and its area that of the clock-tree database (runs/lane_route.rst, L11). L12's area is that of its clock-tree database. L13's WNS, hold, DRC count and area are those of its sign-off run. L10 was stopped by a restart of the machine in its detailed route; its WNS and hold are the global-route figures and its DRC count that of the first iteration. L9's WNS and hold are the final report's figures
+stopped in pin access. L11's WNS and hold are those of the ECO's extraction after its detailed route, its DRC count the router's last, and its area that of the clock-tree database (runs/lane_route.rst, L11). L12's area is that of its clock-tree database. L13's WNS, hold, DRC count and area are those of its sign-off runs; its second, after the routed ECO's Vt swap, gave SIGNOFF PASS (runs/lane_route.rst, L13 Sign-off after the ECO). L10 was stopped by a restart of the machine in its detailed route; its WNS and hold are the global-route figures and its DRC count that of the first iteration. L9's WNS and hold are the final report's figures
 on the extracted lane, its DRC count the router's count after its 20th
 iteration, and its area that of the clock-tree database. T10's WNS, TNS and hold are those
 after the repairs at global route; the stage then stopped with GRT-0232
 (routing congestion too high) and wrote no database. T11's WNS, TNS and
 hold are those after the repairs of its clock-tree stage; its overflow is
 the global router's total after 30 passes, which stopped the stage
-(GRT-0116). T12's WNS and hold are those after the repairs of its clock-tree stage, and its overflow the count of overflowed cells after the second round of 25 passes; T13 was stopped by the machine's restart in its global route. T14's WNS and hold are those after the repairs of its clock-tree stage, and its overflow the count of its congestion report after 20 passes of the second global route, which was stopped after 21; T15 stopped in its clock-tree repair (RSZ-0060), and T16 was stopped in its setup repair. T17 to T19 ran only the clock-tree stage on T14's placement, and their WNS is that after the stage's repairs; each met hold after its repair with 6,132, 4,913 and 3,944 hold buffers. T20's WNS, TNS and hold are those after the repairs of its global route. T4 to T8 list the flow's own figures after the clock-tree repair
+(GRT-0116). T12's WNS and hold are those after the repairs of its clock-tree stage, and its overflow the count of overflowed cells after the second round of 25 passes; T13 was stopped by the machine's restart in its global route. T14's WNS and hold are those after the repairs of its clock-tree stage, and its overflow the count of its congestion report after 20 passes of the second global route, which was stopped after 21; T15 stopped in its clock-tree repair (RSZ-0060), and T16 was stopped in its setup repair. T17 to T19 ran only the clock-tree stage on T14's placement, and their WNS is that after the stage's repairs; each met hold after its repair with 6,132, 4,913 and 3,944 hold buffers. T20's WNS, TNS and hold are those after the repairs of its global route. T21's are the same figures; its written database read again gives -55.2 ps, a TNS of -5,884.6 ps and +4.6 ps (runs/top_route.rst, T21). T4 to T8 list the flow's own figures after the clock-tree repair
 (T5 and T7 carry them to their global route); T5's overflow is the count of
 overflowed gcells after 25 passes, T7's the router's final total. T6 and T8
 were stopped (runs/top_timing.rst). T9's WNS is at placement with ideal

@@ -724,3 +724,29 @@ The split's path stays in the ECO for misses that a swap cannot clear. It
 now lists the pins of a DRT-1231 stop and leaves a mark, and make runs the
 stage again from the router's database with those pins' nets unrouted, up
 to four runs; on L13 that path did not converge, as the table shows.
+
+L13 Sign-off after the ECO
+==========================
+
+With the Vt swap in the routed ECO, L13 was finished again (fill, final
+report, GDS) and its views written, one corner a session. The LEF and the
+three Liberty views came out byte for byte the same as before the ECO;
+the netlist differs in the swapped cell. The whole sign-off run
+``signoff run signoff/rdo_lane.toml -j 8 --record`` at commit 2c27ab8
+failed on one item only:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 301 s
+           fail pending/*: nothing fails under the pending row rdo_lane:electrical: remove the row
+
+The row was removed (commit 16c3dab) and the whole run repeated, 23
+minutes:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 287 s
+   SIGNOFF PASS rdo_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +2.0 ps, hold +6.0 ps, 270 ps of clock latency, IR drop, power and
+DRC as in the L13 sign-off above; the lane is signed off.

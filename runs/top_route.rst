@@ -580,3 +580,95 @@ needs the detailed placer set up first, or the insertion stops in
 ``dpl::Opendp::pointOffMacro`` (signal 8, seen in the trial on T20's
 database). The clock-tree stage has run the detailed placer before its
 hook, so the flow is not exposed to it.
+
+T21
+===
+
+T21 is the top flow of commit 32344ab (the clock-tree hook of that
+commit) from synthesis with ``make top-grt``, on L13's lane views. The
+views were written from L13's final database before its routed ECO; the
+ECO's Vt swap left the LEF and the three Liberty views byte for byte the
+same, so the run's lane inputs are the final lane's. The clock tree reads
+every arrival on global-route parasitics (section above), after three
+false starts of the stage that shaped the hook:
+
+- ``PRE_GLOBAL_ROUTE_TCL`` and ``GLOBAL_ROUTE_ARGS`` are cleared by the
+  flow in the clock-tree stage, so the hook takes pre_grt.tcl from its own
+  folder and names the congestion iterations itself;
+- ``repair_clock_nets`` stopped with EST-0104 (inconsistent parasitics
+  state) while the router followed edits, so the lane branch and the reset
+  synchronizer's leaf are built first, on placement parasitics;
+- unlegalized, their leaves and repair buffers stood over the lanes, and
+  the global route did not converge (26 extra passes): the hook now
+  legalizes them before it routes;
+- the cfg_clk balance's trial buffers, each removed again, left the
+  incremental route inconsistent (trial offsets alternating between about
+  80 and 190 ps, then GRT-0116), so it adds single buffers now.
+
+==========================  ===========================================
+clock-tree step (SS)        T21, on global-route parasitics
+==========================  ===========================================
+first global route          converged after 4 extra passes, 2 min
+gated branches              561.4 to 646.2 ps, free registers 591.2 ps;
+                            after 47 buffers 613.7 to 646.0 ps and
+                            617.6 ps (FF 413.2 to 455.1 and 458.9 ps)
+leaves                      58 of 277 delayed by 140 buffers: 583.8 to
+                            725.6 ps, median 624.9 ps
+lanes against the top's     -7.0 to +13.0 ps at SS, -26.2 to +35.9 ps
+registers                   at FF, after 16 buffers before the lanes and
+                            1 before the register tree
+core reset synchronizer     513.7 ps, registers' mean 649.0 ps
+cfg_clk at the crossings    core_clk later by 75.3 ps at SS and 99.3 ps
+                            at FF after 6 buffers (30 ps allowed)
+repair                      setup -223.0 to -63.0 ps (146 endpoints,
+                            ``u_stream/ec_port_q[4]``); hold -102.4 ps
+                            left at ``u_decide/level1_cost_q[31]`` SI
+                            (RSZ-0064), 3,188 hold buffers; 72 minutes
+stage                       88 minutes
+==========================  ===========================================
+
+The lanes now sit within 13 ps of the top's registers at SS, on the
+parasitics that global route sees. Three things stay open from this
+stage. Leaves of the free tree end up to 101 ps after the median, and a
+late leaf cannot be made earlier by delay buffers. The cfg_clk root
+buffers did not close the crossing offset: the sixth raised it from 49.6
+to 75.3 ps at SS, while a delay at cfg_clk's root should lower it, so the
+incremental route of the root nets is suspect; it has not been read.
+And the worst setup path is the ``ec_ready`` input budget into the
+``ec_port`` register, a 98-bit load enable.
+
+The hold miss left at the clock tree, read on its database (placement
+parasitics, FF): ``u_decide/level3_valid_q`` to the SI pin of
+``u_decide/level1_cost_q[31]``, -90.9 ps. The launch register is clocked
+at 339.7 ps. The capture register's leaf, ``clkbuf_leaf_42_core_clk_regs``,
+hangs behind three repeaters (``wire3843``, ``wire3848``, ``wire3842``,
+157.4 ps) after the tree's level-3 buffer and is clocked at 505.5 ps. The
+late leaves are leaves whose registers stand far from their branch, and
+delay buffers cannot bring them back. The fix that these figures point to
+is to hang such a leaf's first repeater on an earlier net of the same
+tree, and then delay it to the median like an early leaf. That is not
+built yet.
+
+Its global route, 42 minutes at 8 threads:
+
+==========================  ===========================================
+figure                      T21 (T20)
+==========================  ===========================================
+overflow                    none after 4 extra passes (none)
+setup before repair         -93.2 ps at ``u_decide/g_lane[0].got_q``
+                            (-147.8 ps)
+setup after repair          -54.5 ps, 194 endpoints, worst
+                            ``u_stream/ec_port_q[2]`` (-16.4 ps)
+hold after repair           +4.8 ps with 269 more hold buffers (-14.3 ps)
+written database, read      setup -55.2 ps, TNS -5,884.6 ps, hold +4.6
+again (global-route RC)     ps (T20: setup -123.7 ps)
+==========================  ===========================================
+
+The written database now reads as the stage logged it. Hold is met at
+global route, with 3,457 hold buffers in all against T20's 4,045 plus
+those of its global route. Setup misses by 55.2 ps, and the worst paths
+are the ``ec_ready`` input budget into the 98-bit ``ec_port`` register
+(410 ps of the 909 ps period outside, the load enable fanned out to 98
+flops inside). T21 was not detail-routed: at -55 ps it is not near enough
+to timing, and the ``ec_port`` path needs an RTL change, which needs its
+own run.

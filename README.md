@@ -16,32 +16,30 @@ hooks. The lane is hardened once and placed six times.
 
 The picture is the placed top of run T9 (in runs/), 601.6 x 300.8 um, with
 the six lane abstracts in two rows and the top's own cells in the north
-band. doc/img/rdo_lane_route.png shows one lane after detailed routing (run
-L11), with the three SRAM columns at the north-east and the gap between
-the two stacked SRAMs of the east column. scripts/layout_png.py made both
-pictures.
+band. doc/img/rdo_lane_route.png shows the signed-off lane after detailed
+routing and its routed ECO (run L13), with the three SRAM columns at the
+north-east and the gap between the two stacked SRAMs of the east column.
+scripts/layout_png.py made both pictures.
 
 ## Targets and results
 
-The design is **not signed off**. The lane's latest run, L13 (the lane
-flow of commit 8ac6cff from an empty build, with the packed register
-arrays and the layer RC scaled to OpenRCX), routed with no violation and
-went through a whole `signoff run` at commit 8fff25a. Its rtl check now
-passes. Its electrical check fails on 7 pins over the 0.32 ns slew limit at
-FF (worst 0.321 ns), all on one 107-load net of the inverse transform,
-because the routed ECO that splits such nets stopped with DRT-1231 and now
-only extracts and reports. The verdict was SIGNOFF FAIL with 26 checks
-passed and electrical the only failure (runs/lane_route.rst, L13 Sign-off). The top has not been detail-routed: its
-latest run, T20 (commit b064a19, on L11's routed lane views), ended its
-global route with no overflow. The figures below come from the runs named
-in the last column, whose records are in runs/. The function figures were
-measured by CI at commit c73437b.
+The block is **not signed off**: the lane is, the top is not. The lane's
+run L13 (the lane flow of commit 8ac6cff from an empty build, with the
+routed ECO of commit 32344ab, whose Vt swap of one driver cleared the last
+7 slew pins without routing) gave **SIGNOFF PASS** in a whole `signoff run
+signoff/rdo_lane.toml` at commit 16c3dab, 27 checks passed
+(runs/lane_route.rst, L13 Sign-off after the ECO). The top has not been
+detail-routed: its latest run, T21 (commit 32344ab, on the signed-off
+lane's LEF and Liberty views), ended its global route with no overflow,
+hold met and setup 55.2 ps short. The figures below come from the runs
+named in the last column, whose records are in runs/. The function figures
+were measured by CI at commit c73437b.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +2.0 ps at sign-off (L13); +40.5 ps placed, +10.7 ps after the clock tree, +5.8 ps at global route (L13); top -16.4 ps after the global route's repair (T20) | L13, T20 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +6.0 ps at sign-off (L13); top -14.3 ps after the global route's repair (T20) | L13, T20 |
-| clock tree | reported | lane latency 270 ps, skew 54.3 ps (L13); top registers' mean 559 ps at SS, lanes within 15 ps of it at SS and 30 ps at FF (T20) | L13, T20 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +2.0 ps at sign-off (L13); +40.5 ps placed, +10.7 ps after the clock tree, +5.8 ps at global route (L13); top -55.2 ps at global route, worst at the ec_ready input budget (T21) | L13, T21 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +6.0 ps at sign-off (L13); top +4.6 ps at global route (T21) | L13, T21 |
+| clock tree | reported | lane latency 270 ps, skew 54.3 ps (L13); top, on global-route parasitics: lanes within 13 ps of the top registers' mean at SS and 36 ps at FF, free-tree leaves up to 101 ps after their median (T21) | L13, T21 |
 | throughput | one CU per 800 cycles | 460 cycles per CU | top bench workload |
 | decision loop | 7 cycles at most | 6 cycles from the lane's cost to the next header | RTL, spec 10.1 |
 | port budgets | MC 360, FF 450, EC 410, LF 360, AXI 910 ps | in the SDC of each mode; the lane's sign-off passes its port checks (L13) | L13 |
@@ -53,9 +51,9 @@ measured by CI at commit c73437b.
 | layer RC against OpenRCX | within 5% per layer | R within 3.0% on M3 to M6, C within 1.6% but +5.0% on M5, M2 too few nets to judge (L13; L11 R 19 to 33% low) | L13 |
 | pre-route against extracted slack | 35 ps on 90% of 1,000 endpoints | 90.1% (L13; L11 94.3%) | L13 |
 | stage margins | drift within each margin | within every margin (L13) | L13 |
-| routing and DRC | no violation | lane 0 router and 0 DRC violations (L13); top global route without overflow (T20) | L13, T20 |
+| routing and DRC | no violation | lane 0 router and 0 DRC violations (L13); top global route without overflow (T21) | L13, T21 |
 | size | about 209,000 cells, 32 SRAMs | 428,724 cells, 24 SRAMs (six lanes) | L1 |
-| sign-off | SIGNOFF PASS at both levels | lane: rtl passes, electrical fails on 7 slew pins at FF (L13); top not run | L13 |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 27 checks (L13); top not run | L13 |
 
 ## Closed and open
 
@@ -65,20 +63,20 @@ Closed:
 - the bit-exact reference model and the RTL of both levels, with LANES = 6 set from the first synthesis; the RTL is frozen at commit 36cb993 (spec section 11.4), with a lane outline of 190.512 x 128.79 um (24,536.0 um2) and a top outline of 601.56 x 300.78 um (180,937.2 um2), and four changes after the freeze, each with its reason from a run (spec section 11.4), the last being the packed register arrays of the lane's datapath units (commit 756d55d), whose synthesis netlist passes the sign-off rtl check (10,142 of 10,142 registers);
 - the lane bench and the top bench pass, with coverage and mutants at both levels (survivors argued in runs/function.rst), run by CI at commit c73437b;
 - the project's four-state reset simulation passes at both levels;
-- the lane's sign-off on L13 passes 26 checks, among them rtl, routing, drc, lvs, ir, slack, clocks, crossings, power, gatesim and equiv, and fails electrical alone;
+- the lane is signed off: L13 gives SIGNOFF PASS in a whole `signoff run signoff/rdo_lane.toml` at commit 16c3dab (27 checks passed, among them rtl, electrical, routing, drc, lvs, ir, slack, clocks, crossings, power, gatesim and equiv), and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) are written from that database, one corner a session;
 - the lane's own checks on L13: SLVT share (0.36%), pre-route against extracted slack (90.1%), stage margins and scan shift (2 of 2 chains) pass;
 - the lane's rtl check passes on L13's netlist, with the packed register arrays;
-- the lane's routed ECO is a stage of its own on the router's database (5_2_drt.odb), and it splits nets whose loads miss the slew limit in the extracted timing, which repair_design cannot see (runs/lane_route.rst, L13);
+- the lane's routed ECO is a stage of its own on the router's database (5_2_drt.odb): it swaps the driver of a net with slew misses to a faster Vt of the same footprint, which keeps every wire, and splits the nets that still miss (runs/lane_route.rst, L13 Routed ECO);
 - the top's global route converges (no overflow after 4 extra passes): the router halved M7 over the lanes by its own transition-layer rule, which the global-route hook now undoes (runs/top_route.rst, Global route);
-- the top's clock tree gives the lanes a branch of their own, balances the gated branches and early leaves, and clocks the core reset synchronizer early (runs/top_route.rst, T17 to T19);
+- the top's clock tree gives the lanes a branch of their own, balances the gated branches, early leaves and lanes on global-route parasitics, and clocks the core reset synchronizer early; at T21's global route hold is met (runs/top_route.rst, T17 to T19, T21);
 - CI passed at commit c73437b, run in a fresh clone with an empty HOME (4 passed, 0 failed, 35 minutes).
 
 Open:
 
-- Lane: electrical fails on L13, 7 pins over the slew limit at FF (worst 0.321 ns) on one 107-load net of the inverse transform. The routed ECO's split of that net stopped in its detailed route with DRT-1231 on an untouched flop's SE pin, so the ECO stage now only extracts and reports (set in flow/scripts/eco_stage.tcl, while flow/rdo_lane/finish.mk still names two rounds). The stage needs the wires of such pins' nets removed and a second route, and the flow a fanout cap so that such nets do not form (runs/lane_route.rst, L13).
+- The top (T21) misses setup by 55.2 ps at global route, worst at the `ec_ready` input budget into the 98-bit `ec_port` register, whose load enable carries the port's ready to 98 flops; the change that the path points to is in the RTL of the stream unit (runs/top_route.rst, T21). Leaves of the top's free register tree that hang behind long-wire repeaters end up to 101 ps after the median, and the cfg_clk tree stays 75 ps (SS) and 99 ps (FF) before core_clk at the crossing registers against 30 ps allowed. The top has not been detail-routed, so every top item of signoff/pending is open, as are flat timing and the top's scan shift.
+- The routed ECO's split path does not converge on L13: its detailed route stops with DRT-1231 on untouched scan-enable pins, and with those nets unrouted it kept some 750 violations in its second iteration. L13 did not need it, since the Vt swap cleared the slew misses (runs/lane_route.rst, L13 Routed ECO). The flow has no fanout cap that would keep such 100-load nets from forming.
 - The lane's layer RC check fails on L13 at the edge: C +5.0% on M5 against 5%, and M2 has too few nets to judge.
-- The lane's hand-off views have not been written from L13, and `make checks-lane` was run as its single commands, not through make.
-- The top (T20) misses setup by 16.4 ps (input budgets into the ec_port gated branch) and hold by 14.3 ps after its global route's repair, and its free register tree stays 20 to 40 ps later than the gated branches at FF (runs/top_route.rst, T20). It has not been detail-routed, so every top item of signoff/pending is open, as are flat timing and the top's scan shift.
+- `make checks-lane` was run as its single commands, not through make.
 - The lane's detailed route takes 3 h 10 min at 8 threads, so `make signoff` from an empty build/ does not fit one working session and has not been run to its end.
 - The lane is 2.8 times the requirements' estimate of 24,000 cells, so the block holds 24 SRAMs instead of 32.
 - The locked planned sizes (48,000 cells a lane, 34,000 for the top) are twice the requirements' estimates (24,000 and 17,000). The size check passes against the locked figures (67,447 and 24,042 against 1.5 times them); against the requirements' estimates the lane would fail.
