@@ -750,3 +750,15 @@ minutes:
 
 Setup +2.0 ps, hold +6.0 ps, 270 ps of clock latency, IR drop, power and
 DRC as in the L13 sign-off above; the lane is signed off.
+
+The project's own checks were run again on the database after the ECO.
+``make checks-lane`` stops at its second command, the layer RC check,
+which fails as on L13 before the ECO (M5 C +5.0%, M2 9 nets); the rest
+were run as single commands:
+
+.. code-block:: text
+
+   VT SHARE PASS: rdo_lane SLVT 0.36 % of 69980 cells (limit 28 %), LVT 96.97 %, RVT 2.67 %
+   RC COMPARE FAIL: rdo_lane layers M2 to M6, worst deviation 5.0 % (limit 5 %), 2 layers out
+   SLACK CORRELATION PASS: 90.7 % of the 1000 worst endpoints within 35 ps (at least 90 % of 1000 wanted)
+   STAGE MARGINS PASS: largest drift over margin -11.5 ps (synthesis), table in /work/main/build/checks/stage_margins.csv
