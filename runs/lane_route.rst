@@ -762,3 +762,4 @@ were run as single commands:
    RC COMPARE FAIL: rdo_lane layers M2 to M6, worst deviation 5.0 % (limit 5 %), 2 layers out
    SLACK CORRELATION PASS: 90.7 % of the 1000 worst endpoints within 35 ps (at least 90 % of 1000 wanted)
    STAGE MARGINS PASS: largest drift over margin -11.5 ps (synthesis), table in /work/main/build/checks/stage_margins.csv
+   SCAN SHIFT PASS: 2 of 2 chains shift exactly, 9957 scan flops

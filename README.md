@@ -49,7 +49,7 @@ were measured by CI at commit c73437b.
 | static IR drop | lane 0.5%, top 1.5% | lane 0.37% (L13); top 1.46% VSS, an early estimate | L13, I2 |
 | dynamic power | reported | lane 56.1 mW in the sign-off workload, 28.5 mW of it in the SRAMs (L13) | L13 |
 | layer RC against OpenRCX | within 5% per layer | R within 3.0% on M3 to M6, C within 1.6% but +5.0% on M5, M2 too few nets to judge (L13; L11 R 19 to 33% low) | L13 |
-| pre-route against extracted slack | 35 ps on 90% of 1,000 endpoints | 90.1% (L13; L11 94.3%) | L13 |
+| pre-route against extracted slack | 35 ps on 90% of 1,000 endpoints | 90.7% (L13 after its ECO; L11 94.3%) | L13 |
 | stage margins | drift within each margin | within every margin (L13) | L13 |
 | routing and DRC | no violation | lane 0 router and 0 DRC violations (L13); top global route without overflow (T21) | L13, T21 |
 | size | about 209,000 cells, 32 SRAMs | 428,724 cells, 24 SRAMs (six lanes) | L1 |
@@ -64,12 +64,12 @@ Closed:
 - the lane bench and the top bench pass, with coverage and mutants at both levels (survivors argued in runs/function.rst), run by CI at commit c73437b;
 - the project's four-state reset simulation passes at both levels;
 - the lane is signed off: L13 gives SIGNOFF PASS in a whole `signoff run signoff/rdo_lane.toml` at commit 16c3dab (27 checks passed, among them rtl, electrical, routing, drc, lvs, ir, slack, clocks, crossings, power, gatesim and equiv), and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) are written from that database, one corner a session;
-- the lane's own checks on L13: SLVT share (0.36%), pre-route against extracted slack (90.1%), stage margins and scan shift (2 of 2 chains) pass;
+- the lane's own checks on L13's final database after the routed ECO: SLVT share (0.36%), pre-route against extracted slack (90.7%), stage margins and scan shift (2 of 2 chains, 9,957 scan flops) pass;
 - the lane's rtl check passes on L13's netlist, with the packed register arrays;
 - the lane's routed ECO is a stage of its own on the router's database (5_2_drt.odb): it swaps the driver of a net with slew misses to a faster Vt of the same footprint, which keeps every wire, and splits the nets that still miss (runs/lane_route.rst, L13 Routed ECO);
 - the top's global route converges (no overflow after 4 extra passes): the router halved M7 over the lanes by its own transition-layer rule, which the global-route hook now undoes (runs/top_route.rst, Global route);
 - the top's clock tree gives the lanes a branch of their own, balances the gated branches, early leaves and lanes on global-route parasitics, and clocks the core reset synchronizer early; at T21's global route hold is met (runs/top_route.rst, T17 to T19, T21);
-- CI passed at commit c73437b, run in a fresh clone with an empty HOME (4 passed, 0 failed, 35 minutes).
+- CI passed at commit 674951e, run in a fresh clone with an empty HOME (4 passed, 0 failed, 38 minutes); the function figures above are from its run at c73437b, whose function benches are unchanged since.
 
 Open:
 
