@@ -669,6 +669,55 @@ global route, with 3,457 hold buffers in all against T20's 4,045 plus
 those of its global route. Setup misses by 55.2 ps, and the worst paths
 are the ``ec_ready`` input budget into the 98-bit ``ec_port`` register
 (410 ps of the 909 ps period outside, the load enable fanned out to 98
-flops inside). T21 was not detail-routed: at -55 ps it is not near enough
-to timing, and the ``ec_port`` path needs an RTL change, which needs its
-own run.
+flops inside).
+
+T21 violations at global route
+------------------------------
+
+The written global-route database was read again in OpenROAD (SS,
+global-route parasitics), and every setup endpoint under zero was grouped by
+startpoint and endpoint register array:
+
+=====  =========  ==============================================================
+count  worst, ps  from, to
+=====  =========  ==============================================================
+96     -55.2      ``ec_ready``, ``u_stream/ec_port_q[*]``
+1      -50.7      ``u_stream/active_q``, ``u_ingest/u_out_gate`` enable
+2      -43.3      ``ff_valid``, ``u_ingest/ff_count_q[*]``
+1      -34.2      ``u_core_reset_sync/sync_rst_n``, ``ec_valid``
+1      -22.7      ``ff_valid``, ``u_ingest/ff_ready_q``
+33     -21.1      ``u_stream/active_q``, ``u_ingest/out_ff[*]``
+45     -19.5      ``u_stream/active_q``, ``u_ingest/out_mc[*]``
+132    -19.5      ``ff_valid``, ``u_ingest/g_ff_entry[*].entry_q[*]``
+8      -14.4      ``u_stream/ec_word_q[*]``, ``u_stream/crd_addr_q[*]``
+1      -10.7      ``ff_valid``, ``u_ingest/ff_write_q``
+7      -10.7      ``u_stream/active_q``, ``u_stream/rrd_addr_q[*]``
+1      -7.2       ``u_core_reset_sync/sync_rst_n``, ``u_decide/g_lane[*].got_q``
+2      -5.5       ``u_stream/ec_word_q[*]``, ``u_stream/crd_addr_q[*]``
+=====  =========  ==============================================================
+
+The input paths lose twice to the budget's reference. The reference pin is
+the register nearest the mean arrival (649 ps at SS), and OpenSTA gives no
+reconvergence credit between the reference pin's clock path and the
+capture path, so the derates cost about 65 ps on every input at SS. At FF,
+with a minimum input delay of 0, the same lack of credit asks for about 60
+ps of data delay, which hold repair adds as buffers. The
+``ff_valid`` path to ``ff_count_q`` carries seven hold buffers (about 210 ps
+at SS) before the count's adder. The ``ec_ready`` path has no hold buffer
+but runs from the pin at x = 595 um to the pop logic at x = 388 um and back
+to the port register at x = 479 um, since the pop also steers
+``ec_count_q`` and the read pointer, whose registers the placer keeps in
+the middle of the stream unit: 424 ps from the pin to the register's data
+input. The ``u_out_gate`` enable is a clock-gate check, 235 ps earlier
+than the launching register, at the end of a 600 ps path through the
+dispatch's ``out_ready``. The ``ec_valid`` path from the synchronizer
+carries six hold buffers that hold repair put on the shared reset net.
+
+These call for RTL changes in the stream unit and the ingest, each with
+the figure above as its reason: the pops of the output FIFOs formed from
+registers beside the port registers and the ready input alone, the
+pushes of the input skid buffers from the valid input and the registered
+ready alone, each count's two outcomes formed ahead of the handshake input
+that selects between them, and the ingest's output register loaded on
+``out_ready`` at its data inputs while its clock gate opens on what the
+framing would emit. They are run as T22.
