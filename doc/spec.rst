@@ -1153,23 +1153,34 @@ M9     OVER 8                8.89       0.1867
 
 Each value must lie within 5% of OpenRCX extraction on the routed lane,
 and pre-route setup slack within 35 ps of extracted slack on 90% of the
-lane's 1,000 worst endpoints. On the first routed lane (run L9) neither
-held: R was 17 to 32% below OpenRCX on M3 to M6, C 36.8% above on M5,
-and 83.0% of the endpoints lay within 35 ps. On run L11, whose slack met
-that bar (94.3%), R was 20.9%, 33.0%, 19.2% and 30.0% below OpenRCX on M3
-to M6 and C 10.1%, 3.4%, 16.0% and 3.9% above. The set-up therefore
-scales R and C of M3 to M6 by 1 / (1 + deviation), as in the table below,
-from run L13 on. M1, M2 and M7 to M9 keep the rules' values, because too
-few lane nets run mostly on them to measure.
+lane's 1,000 worst endpoints. The comparison extracts the routed lane with
+resistor merging off, so that every resistor stands for one wire shape,
+and sums R, C and shape length over the wire segments of each layer. Vias
+are resistors of their own in OpenRCX and carry no capacitance, so they
+stay out of the layer figures, as they stay out of ``set_layer_rc -layer``.
+Nets on a non-default rule are left out.
 
-=====  ==========  ==========  ==========  =========
-layer  R scale     C scale     R (ohm/um)  C (fF/um)
-=====  ==========  ==========  ==========  =========
-M3     1.264       0.908       39.55       0.1493
-M4     1.493       0.967       26.92       0.1812
-M5     1.238       0.862       23.51       0.1622
-M6     1.429       0.962       16.97       0.1716
-=====  ==========  ==========  ==========  =========
+An earlier reading took nets routed 90% on one layer and divided their
+total R and C by their length, which counted the vias' resistance as wire
+resistance. On runs L9 and L11 it gave R 17 to 33% below OpenRCX on M3 to
+M6, and from run L13 on the set-up scaled R up by that much. Read by wire
+segment on L13's final database, OpenRCX's R per um equals the rules'
+value on every layer, so the scaled R was 24 to 49% too high. The set-up
+now keeps the rules' R and scales C alone, by the ratio measured on L13:
+
+=====  ==========  ==========  =========
+layer  C scale     R (ohm/um)  C (fF/um)
+=====  ==========  ==========  =========
+M2     1.037       29.71       0.1646
+M3     0.920       31.29       0.1512
+M4     0.990       18.04       0.1855
+M5     0.822       18.99       0.1546
+M6     0.996       11.88       0.1777
+=====  ==========  ==========  =========
+
+The C scale is measured on the same database that it is then compared
+with, so the first lane run built with it is the first real test of the
+set-up.
 
 15.6 Stage margins
 ------------------

@@ -57,18 +57,18 @@ set primary_tag [lindex $vt_tags 0]
 
 set neighbour_share 0.7
 
-# Per-layer scale of those values to what OpenRCX extracts from a routed
-# lane, as measured by scripts/rc_compare.tcl on run L11 (the lane flow of
-# commit 05097c3): R_setup was 20.9%, 33.0%, 19.2% and 30.0% below the
-# extracted R on M3 to M6, and C_setup 10.1%, 3.4%, 16.0% and 3.9% above.
-# Each factor is 1 / (1 + deviation). M1 and M2 carry too few nets routed
-# mostly on them to measure, and M7 to M9 are not in the lane, so they keep
-# the rules' values.
-set rc_scale {
-    M3 {1.26422 0.90827}
-    M4 {1.49254 0.96712}
-    M5 {1.23762 0.86207}
-    M6 {1.42857 0.96246}
+# Per-layer scale of the rules' C to what OpenRCX extracts from a routed
+# lane, summed over its wire segments by scripts/rc_compare.tcl on run L13:
+# C_rules was 3.5% below the extracted C on M2, and 8.7%, 1.0%, 21.7% and
+# 0.4% above on M3 to M6. Unit R is left as the rules give it, since the
+# extracted R per segment equals RESOVER and vias carry their own R below.
+# M7 to M9 are not in the lane and keep the rules' values.
+set c_scale {
+    M2 1.03656
+    M3 0.91991
+    M4 0.99009
+    M5 0.82150
+    M6 0.99624
 }
 
 set rules [split [read_text $platform_dir/rcx_patterns.rules] "\n"]
@@ -162,10 +162,8 @@ for {set layer 1} {$layer <= $top_layer} {incr layer} {
         set total [expr {$total + $share * ($coupling + $ground / 2.0)}]
     }
     set capacitance [expr {2.0 * $total * 1000.0}]
-    if {[dict exists $rc_scale $name]} {
-        lassign [dict get $rc_scale $name] r_scale c_scale
-        set resistance [expr {$resistance * $r_scale}]
-        set capacitance [expr {$capacitance * $c_scale}]
+    if {[dict exists $c_scale $name]} {
+        set capacitance [expr {$capacitance * [dict get $c_scale $name]}]
     }
 
     dict set layer_r $name $resistance
@@ -187,7 +185,7 @@ if {[llength $via_lines] == 0} {
 
 set text "# layer_rc.tcl : unit R (kohm/um) and C (fF/um) per layer, generated\n"
 append text "# neighbour share p = $neighbour_share\n"
-append text "# R and C of M3 to M6 scaled to OpenRCX (run L11)\n"
+append text "# C of M2 to M6 scaled to OpenRCX (run L13)\n"
 append text "# layer  table                 R            C\n"
 foreach line $summary {
     append text "#   $line\n"
