@@ -721,3 +721,45 @@ ready alone, each count's two outcomes formed ahead of the handshake input
 that selects between them, and the ingest's output register loaded on
 ``out_ready`` at its data inputs while its clock gate opens on what the
 framing would emit. They are run as T22.
+
+T21 routed
+----------
+
+T21's global-route database was detail-routed with the routing stage of
+commit aa7ed48 (8 threads), then run through the routed ECO stage, the
+fillers, the final report and the GDS merge, and its views were written one
+corner a session. The router converged in 3 h 41 min, most of it in the
+first two iterations, with a peak of 18.2 GB:
+
+=========  ==========  ===========  =========
+iteration  violations  elapsed      wire (um)
+=========  ==========  ===========  =========
+0          11,849      64 min       681,030
+1          1,737       83 min       679,670
+2          1,177       32 min       679,376
+3          32          18 min       679,474
+4 to 7     10, 10, 0   24 min       679,481
+=========  ==========  ===========  =========
+
+The routed ECO read the extracted database as much worse than global route
+had: setup -98.5 ps, hold -31.8 ps, 461 slew and 4 capacitance pins over
+their limits. Its Vt swaps took 92 drivers one flavor faster and left 286
+slew pins. The stage then stopped before its buffering, because it looked
+up ``g_lane[1].stage_shared_q[62]$_DFF_P_/D`` by name in the database,
+where the brackets of generate-block names are escaped:
+
+.. code-block:: text
+
+   [INFO FLW-0981] ECO round 1 after the swaps: worst setup -98.8 ps, worst hold -31.8 ps,
+                   286 slew and 4 capacitance violations (extracted parasitics, wires unchanged)
+   [WARNING FLW-0993] ECO stopped: no instance pin g_lane[1].stage_shared_q[62]$_DFF_P_/D in the database
+
+The ECO now finds a pin through the timer (``sta::sta_to_db_pin``), read
+once on T21's final database: the same pin resolves to its location, and
+an unknown pin still stops the stage. The stage was not run again on T21.
+
+The worst setup path moved from the ``ec_ready`` budget at global route to
+the core reset synchronizer's fanout (``sync_rst_n`` to
+``u_decide/g_lane[0].got_q``), and the slew misses sit on the dispatch's
+per-lane stage registers (``g_lane[*].stage_shared_q``), whose 64-bit
+shared payload is fanned out to each lane's register row.

@@ -108,9 +108,13 @@ proc eco_slew_violators {} {
     return $by_net
 }
 
+# The pin is found through the timer, because the database escapes the
+# brackets of generate-block names that the report prints bare (T21:
+# g_lane[1].stage_shared_q[62]$_DFF_P_/D).
 proc eco_pin_xy {block pin_name} {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
+    set pins [get_pins -quiet $pin_name]
+    set iterm [expr {[llength $pins] == 1 ? [sta::sta_to_db_pin $pins] : "NULL"}]
+    if {$iterm eq "NULL" || $iterm eq ""} {
         error "no instance pin $pin_name in the database"
     }
     set dbu [$block getDbUnitsPerMicron]
