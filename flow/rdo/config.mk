@@ -176,8 +176,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(RDO_FLOW)/pre_grt.tcl
 # again before detailed routing.
 export PRE_DETAIL_ROUTE_TCL = $(RDO_FLOW)/pre_detail_route.tcl
 
-# Timing ECO on the routed database, before the fillers go in
-export POST_DETAIL_ROUTE_TCL = $(RDO_ROOT)/flow/scripts/eco_route.tcl
+# The timing ECO on the routed database is a stage of its own (top-eco in
+# top.mk, flow/scripts/eco_stage.tcl), run before the fillers go in, with
+# at most two rounds.
+export RDO_ECO_ROUNDS = 2
 
 # Detailed routing stops after 20 iterations, so that a stage that does not
 # converge still ends with a database; the lane's router stopped improving

@@ -9,7 +9,7 @@ TECH      ?= $(BUILD)/tech
 STAGE     ?= python3 flow/scripts/stage.py
 TOOLS     ?= $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-views top-early \
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-drt top-eco top-route top-finish top-views top-early \
         top-power-sources top-ir-early
 
 TOP_WORK    := $(BUILD)/rdo
@@ -33,13 +33,15 @@ TOP_COMMON     := flow/rdo/config.mk constraints/rdo_func.sdc $(TECH)/layer_rc.t
 
 # One ORFS stage, run only when the content hash of its inputs has changed:
 # stage, ORFS target, previous stage, don't-use list, further inputs,
-# threads. The do- targets keep ORFS from judging earlier stages again by
-# date. Stages up to the clock tree use 4 threads, routing and finish 8.
+# threads, and an optional shell command that completes the stage. The do-
+# targets keep ORFS from judging earlier stages again by date. Stages up to
+# the clock tree use 4 threads, routing and finish 8.
 define top_stage
 	$(STAGE) begin $(1) --design rdo --work $(TOP_WORK) --previous "$(3)" \
 	    --salt "$(TOOLS) $$(cat $(TECH)/$(4)) $(RDO_LANES)" $(TOP_COMMON) $(TECH)/$(4) $(5) || \
 	{ test $$? -eq 3 && \
 	  $(TOP_ORFS) NUM_CORES=$(or $(6),4) DONT_USE_CELLS="$$(cat $(TECH)/$(4))" $(2) && \
+	  $(if $(7),$(7) && ) \
 	  $(STAGE) end $(1) --design rdo --work $(TOP_WORK); }
 endef
 
@@ -82,18 +84,42 @@ top-place: top-floorplan
 top-cts: top-place
 	$(call top_stage,cts,do-cts,place,dont_use.txt,flow/rdo/pre_cts.tcl flow/rdo/post_cts.tcl flow/rdo/pre_grt.tcl $(TECH)/clock_buffers.txt)
 
-# Global route alone, to judge overflow and timing before detailed routing.
+# Global route and its repair, judged before detailed routing
 top-grt: top-cts
-	$(TOP_ORFS) NUM_CORES=8 DONT_USE_CELLS="$$(cat $(TECH)/dont_use.txt)" do-5_1_grt
+	$(call top_stage,grt,do-5_1_grt,cts,dont_use.txt,flow/rdo/fastroute.tcl flow/rdo/pre_grt.tcl,8)
 
-# Global and detailed routing, the timing ECO on the routed database, and
-# the fillers.
-top-route: top-cts
-	$(call top_stage,route,do-route,cts,dont_use.txt,flow/rdo/fastroute.tcl flow/rdo/pre_grt.tcl flow/rdo/pre_detail_route.tcl flow/scripts/eco_route.tcl,8)
+# Detailed routing. The router's database is kept as 5_2_drt.odb, so that
+# the ECO stage after it can run again without routing again.
+top-drt: top-grt
+	$(call top_stage,drt,do-5_2_route,grt,dont_use.txt,flow/rdo/pre_detail_route.tcl,8,mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_drt.odb)
+
+# Timing and slew ECO on the routed database (scripted stage, as the
+# lane's), then the fillers. The ECO writes 5_2_route.odb, which the fill
+# step reads, and the mark 5_2_eco.ok when it ends. A run that stops on
+# pins without access point lists them and leaves the mark 5_2_eco.retry;
+# the stage then runs again from the router's database, at most four runs
+# in all (flow/scripts/eco_route.tcl).
+TOP_ECO_INPUTS := flow/scripts/eco_stage.tcl flow/scripts/eco_route.tcl
+TOP_ECO_RUN     = $(TOP_ORFS) NUM_CORES=8 DONT_USE_CELLS="$$(cat $(TECH)/dont_use.txt)" run \
+                  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_stage.tcl
+
+top-eco: top-drt
+	$(STAGE) begin eco --design rdo --work $(TOP_WORK) --previous drt \
+	    --salt "$(TOOLS) $$(cat $(TECH)/dont_use.txt) $(RDO_LANES)" $(TOP_COMMON) $(TECH)/dont_use.txt $(TOP_ECO_INPUTS) || \
+	{ test $$? -eq 3 && \
+	  for try in 1 2 3 4; do \
+	      $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_$$try; \
+	      test -f $(TOP_RESULTS)/5_2_eco.retry || break; \
+	  done; \
+	  test -f $(TOP_RESULTS)/5_2_eco.ok && \
+	  $(TOP_ORFS) NUM_CORES=8 DONT_USE_CELLS="$$(cat $(TECH)/dont_use.txt)" do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  $(STAGE) end eco --design rdo --work $(TOP_WORK); }
+
+top-route: top-eco
 
 # Final report with extraction, and the GDS with the lanes' GDS merged in.
-top-finish: top-route
-	$(call top_stage,finish,do-finish do-gds,route,dont_use.txt,$(wildcard $(RDO_LANE_VIEWS)/rdo_lane.gds),8)
+top-finish: top-eco
+	$(call top_stage,finish,do-finish do-gds,eco,dont_use.txt,$(wildcard $(RDO_LANE_VIEWS)/rdo_lane.gds),8)
 
 # Hand-off views of the top, one session per corner, as for the lane.
 TOP_VIEWS := $(TOP_WORK)/views
