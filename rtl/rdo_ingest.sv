@@ -48,14 +48,22 @@ module rdo_ingest #(
   logic                     mc_write_q;
   logic                     mc_read_q;
   logic [1:0]               mc_count_q;
-  logic [1:0]               mc_count_next;
+  logic [1:0]               mc_count_plus;
+  logic [1:0]               mc_count_same;
   logic                     mc_ready_q;
   logic                     mc_push;
   logic                     mc_pop;
 
-  assign mc_ready      = mc_ready_q && rst_n;
-  assign mc_push       = mc_valid && mc_ready;
-  assign mc_count_next = mc_count_q + {1'b0, mc_push} - {1'b0, mc_pop};
+  // The push is formed from the port and the registered ready alone, and
+  // the count's two outcomes ahead of it, so that the valid input selects
+  // between them. The ready output's reset gate is left out of the push:
+  // during reset every register that the push steers is reset or loaded
+  // anyway. In run T21, ff_valid missed setup by 43.3 ps at ff_count_q
+  // through the count's adder.
+  assign mc_ready       = mc_ready_q && rst_n;
+  assign mc_push        = mc_valid && mc_ready_q;
+  assign mc_count_plus  = mc_count_q + 2'd1 - {1'b0, mc_pop};
+  assign mc_count_same  = mc_count_q - {1'b0, mc_pop};
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_mc_entry
     logic [MC_WIDTH-1:0] entry_q;
@@ -89,8 +97,8 @@ module rdo_ingest #(
     end else begin
       mc_write_q <= mc_write_q ^ mc_push;
       mc_read_q  <= mc_read_q ^ mc_pop;
-      mc_count_q <= mc_count_next;
-      mc_ready_q <= mc_count_next != 2'd2;
+      mc_count_q <= mc_push ? mc_count_plus : mc_count_same;
+      mc_ready_q <= mc_push ? mc_count_plus != 2'd2 : mc_count_same != 2'd2;
     end
   end
 
@@ -111,14 +119,17 @@ module rdo_ingest #(
   logic                     ff_write_q;
   logic                     ff_read_q;
   logic [1:0]               ff_count_q;
-  logic [1:0]               ff_count_next;
+  logic [1:0]               ff_count_plus;
+  logic [1:0]               ff_count_same;
   logic                     ff_ready_q;
   logic                     ff_push;
   logic                     ff_pop;
 
-  assign ff_ready      = ff_ready_q && rst_n;
-  assign ff_push       = ff_valid && ff_ready;
-  assign ff_count_next = ff_count_q + {1'b0, ff_push} - {1'b0, ff_pop};
+  // Push and count as for motion compensation (above)
+  assign ff_ready       = ff_ready_q && rst_n;
+  assign ff_push        = ff_valid && ff_ready_q;
+  assign ff_count_plus  = ff_count_q + 2'd1 - {1'b0, ff_pop};
+  assign ff_count_same  = ff_count_q - {1'b0, ff_pop};
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_ff_entry
     logic [FF_WIDTH-1:0] entry_q;
@@ -152,8 +163,8 @@ module rdo_ingest #(
     end else begin
       ff_write_q <= ff_write_q ^ ff_push;
       ff_read_q  <= ff_read_q ^ ff_pop;
-      ff_count_q <= ff_count_next;
-      ff_ready_q <= ff_count_next != 2'd2;
+      ff_count_q <= ff_push ? ff_count_plus : ff_count_same;
+      ff_ready_q <= ff_push ? ff_count_plus != 2'd2 : ff_count_same != 2'd2;
     end
   end
 
@@ -187,8 +198,6 @@ module rdo_ingest #(
   logic       checking_next;
   logic       out_load;
   logic       emit;
-  logic       emit_header;
-  logic       emit_void;
   logic       mc_error;
   logic       ff_error;
   logic       final_beat;
@@ -212,8 +221,6 @@ module rdo_ingest #(
     mc_pop        = 1'b0;
     ff_pop        = 1'b0;
     emit          = 1'b0;
-    emit_header   = 1'b0;
-    emit_void     = 1'b0;
     mc_error      = 1'b0;
     ff_error      = 1'b0;
 
@@ -256,7 +263,6 @@ module rdo_ingest #(
             state_next = SYNC;
           end else begin
             emit        = 1'b1;
-            emit_header = 1'b1;
             beat_next   = 9'd0;
             state_next  = SAMPLES;
           end
@@ -290,7 +296,6 @@ module rdo_ingest #(
       FILL: begin
         if (out_load) begin
           emit      = 1'b1;
-          emit_void = 1'b1;
           beat_next = beat_q + 9'd1;
           if (final_beat) begin
             state_next = SYNC;
@@ -342,18 +347,35 @@ module rdo_ingest #(
 
   logic out_clk;
 
+  // What the framing would emit if the output register were free: the
+  // framing's emit with out_load taken as 1. The gate opens on it, and the
+  // register loads on out_load, so that out_ready, which comes from the
+  // dispatch late in the cycle, reaches the register's data inputs and not
+  // the gate's enable. In run T21 that enable missed setup by 50.7 ps, and
+  // the register's data inputs by 21.1 ps through the void mark.
+  logic offer;
+  logic offer_header;
+  logic offer_void;
+
+  assign offer_header = state_q == HEADER && mc_head_valid && !mc_head_last;
+  assign offer_void   = state_q == FILL;
+  assign offer        = offer_header || offer_void ||
+                        (state_q == SAMPLES && mc_head_valid && ff_head_valid && !mc_bad && !ff_bad);
+
   rdo_clock_gate u_out_gate (
     .clk     (clk),
-    .en      ((out_load && emit) || !rst_n),
+    .en      (offer || !rst_n),
     .test_en (scan_en),
     .gclk    (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_header_q <= emit_header;
-    out_void_q   <= emit_void;
-    out_mc_q     <= emit_void ? '0 : mc_head_data;
-    out_ff_q     <= (emit_void || emit_header) ? 64'h0 : ff_head_data;
+    if (out_load || !rst_n) begin
+      out_header_q <= offer_header;
+      out_void_q   <= offer_void;
+      out_mc_q     <= offer_void ? '0 : mc_head_data;
+      out_ff_q     <= (offer_void || offer_header) ? 64'h0 : ff_head_data;
+    end
   end
 
   assign out_valid  = out_valid_q;

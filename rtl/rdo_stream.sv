@@ -398,9 +398,21 @@ module rdo_stream #(
   logic [3:0]             ec_written;
   logic                   ec_valid_q;
   logic [97:0]            ec_port_q;
+  logic                   ec_nonempty_q;
+  logic [3:0]             ec_count_held;
+  logic [3:0]             ec_count_popped;
 
-  assign ec_written = pack_valid ? (pack_second ? 4'd2 : 4'd1) : 4'd0;
-  assign ec_pop     = ec_count_q != 4'd0 && (!ec_valid || ec_ready);
+  // The pop is formed from registers beside the port register and the port
+  // itself: ec_nonempty_q copies ec_count_q != 0, and ec_valid_q stands
+  // for ec_valid, which differs from it only during reset, when every
+  // register that the pop steers is reset or loaded anyway. The count's
+  // two outcomes are formed ahead of ec_ready, which selects between them.
+  // Run T21 missed setup by 55.2 ps at ec_port_q from ec_ready, through
+  // ec_count_q's compare and the reset synchronizer's gate.
+  assign ec_written      = pack_valid ? (pack_second ? 4'd2 : 4'd1) : 4'd0;
+  assign ec_pop          = ec_nonempty_q && (!ec_valid_q || ec_ready);
+  assign ec_count_held   = ec_count_q + ec_written;
+  assign ec_count_popped = ec_count_q + ec_written - 4'd1;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_ec_entry
     logic [97:0] entry_q;
@@ -431,10 +443,12 @@ module rdo_stream #(
       ec_read_q  <= 3'd0;
       ec_count_q <= 4'd0;
       ec_valid_q <= 1'b0;
+      ec_nonempty_q <= 1'b0;
     end else begin
       ec_write_q <= ec_write_q + ec_written[2:0];
       ec_read_q  <= ec_read_q + {2'd0, ec_pop};
-      ec_count_q <= ec_count_q + ec_written - {3'd0, ec_pop};
+      ec_count_q <= ec_pop ? ec_count_popped : ec_count_held;
+      ec_nonempty_q <= ec_pop ? ec_count_popped != 4'd0 : ec_count_held != 4'd0;
       if (ec_pop) begin
         ec_valid_q <= 1'b1;
       end else if (ec_ready) begin
@@ -487,9 +501,16 @@ module rdo_stream #(
   logic                   lf_push;
   logic                   lf_valid_q;
   logic [65:0]            lf_port_q;
+  logic                   lf_nonempty_q;
+  logic [3:0]             lf_count_held;
+  logic [3:0]             lf_count_popped;
 
-  assign lf_push = lf_tag_valid_q[DELAY];
-  assign lf_pop  = lf_count_q != 4'd0 && (!lf_valid || lf_ready);
+  // The pop is formed as the entropy coder's is (above): in run T21,
+  // lf_ready took the same path and met setup by 2.3 ps.
+  assign lf_push         = lf_tag_valid_q[DELAY];
+  assign lf_pop          = lf_nonempty_q && (!lf_valid_q || lf_ready);
+  assign lf_count_held   = lf_count_q + {3'd0, lf_push};
+  assign lf_count_popped = lf_count_q + {3'd0, lf_push} - 4'd1;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_lf_entry
     logic [65:0] entry_q;
@@ -515,10 +536,12 @@ module rdo_stream #(
       lf_read_q  <= 3'd0;
       lf_count_q <= 4'd0;
       lf_valid_q <= 1'b0;
+      lf_nonempty_q <= 1'b0;
     end else begin
       lf_write_q <= lf_write_q + {2'd0, lf_push};
       lf_read_q  <= lf_read_q + {2'd0, lf_pop};
-      lf_count_q <= lf_count_q + {3'd0, lf_push} - {3'd0, lf_pop};
+      lf_count_q <= lf_pop ? lf_count_popped : lf_count_held;
+      lf_nonempty_q <= lf_pop ? lf_count_popped != 4'd0 : lf_count_held != 4'd0;
       if (lf_pop) begin
         lf_valid_q <= 1'b1;
       end else if (lf_ready) begin
