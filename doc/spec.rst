@@ -658,8 +658,16 @@ on the same condition as before, so no cycle changes. A fourth followed
 from the sign-off rtl check of run L9, which found that the check's
 reading and synthesis named the flops of the datapath units' register
 arrays differently. Those arrays are declared packed, with no change of
-function (recorded with the lane's routing runs). At the freeze the
-outlines are:
+function (recorded with the lane's routing runs). A fifth followed from
+run T21's global route, whose worst paths were the handshake inputs
+(``ec_ready`` -55.2 ps, ``ff_valid`` -43.3 ps) and the ingest's output
+clock gate (-50.7 ps). Each output FIFO's pop is now formed from registers
+beside its port register, each input skid buffer's push from the valid
+input and the registered ready, and each count's two outcomes ahead of the
+handshake input that selects between them. The ingest's output register
+loads on ``out_ready`` at its data inputs, behind a clock gate that opens
+on the beat that the framing offers. No port changes in any cycle
+(recorded with the top's routing runs). At the freeze the outlines are:
 
 =====  ====================  ============  ==========================================
 level  outline (um)          area (um2)    basis
