@@ -763,3 +763,97 @@ the core reset synchronizer's fanout (``sync_rst_n`` to
 ``u_decide/g_lane[0].got_q``), and the slew misses sit on the dispatch's
 per-lane stage registers (``g_lane[*].stage_shared_q``), whose 64-bit
 shared payload is fanned out to each lane's register row.
+
+T21 sign-off
+------------
+
+``signoff run signoff/rdo.toml -j 10 --record`` ran whole on T21's final
+database, from a checkout of commit f7fbf3e (T21's RTL, constraints and
+sign-off configuration), with L13's lane views, in 84 minutes, 66 of them
+in drc. Its figures are in runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF FAIL rdo (not signed off): 7 passed; failed: equiv, rtl, placement, macros, grid,
+   routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions,
+   record; open: gatesim, structure, crossings, slack, clocks, electrical, levels
+
+Every failed check failed only on its row in signoff/pending, under which
+nothing failed any more, and those rows are removed. drc ran on 379 of
+1,891 windows and found nothing outside the 20 rules that stock blocks
+break too. The open checks:
+
+===========  ===================================================================
+check        T21
+===========  ===================================================================
+slack        setup -98.8 ps at SS (363 endpoints, worst from the core reset
+             synchronizer to ``u_decide/g_lane[0].got_q``), ``ec_valid``
+             output -43.9 ps; hold -22.1 ps at SS and -31.8 ps at FF (227
+             endpoints, worst ``u_stream/g_read_addr[5].rrd_addr_q`` into lane 5)
+clocks       port skew of the reset synchronizer 96.2 ps at SS (limit 45.5
+             ps); clock slew 165 ps at TT on 115 cfg_clk pins of ``u_csr``
+electrical   286 slew pins at SS, worst 0.44 ns at
+             ``g_lane[1].stage_shared_q[62]`` (limit 0.32 ns); 2 to 4
+             capacitance pins
+gatesim      0 of 22: every run stops at cycle 1 from a random start
+structure    constant OKAY responses and 86 unread inputs, not listed
+crossings    212 crossings between cfg_clk and core_clk, not listed
+levels       the lane GDS that the top reads has no run of the lane's own
+===========  ===================================================================
+
+The gate-level runs fail in the bench, not in the design: from a random
+start the bench's view of the core reset synchronizer begins released, and
+the output-stream checks judged ``lf_valid`` and ``ec_valid`` in the two
+cycles before the design's synchronizer had taken the reset. The bench
+now judges the output streams from the first reset on, as it already did
+the AXI responses. The RTL bench passes with it (15 of 15); it has not
+been run on T21's netlists. ``related_clocks`` now names cfg_clk and
+core_clk, which the specification defines as divided and phase aligned;
+the crossings check has not been run with it.
+
+The port-skew failure comes from the design choice recorded under T18:
+the reset synchronizer is clocked 130 ps before the registers' mean so that
+its cross-die fanout meets setup, and sign-off counts it as a port
+register because it gates the handshake outputs. The two needs conflict,
+so the next change is a register stage that carries the synchronous reset
+to each unit, with the synchronizer clocked at the mean. That is an RTL
+change with this report as its reason, and it has not been written.
+
+The project's own checks on T21 with L13 (``make checks-top`` steps, run
+one by one):
+
+===========  ===================================================================
+check        result
+===========  ===================================================================
+vt_share     pass, SLVT 1.72% of 39,709 cells (LVT 75.64%, RVT 22.64%)
+flat_timing  fail: func SS setup -103.9 ps, hold -22.1 ps; func FF setup
+             +65.9 ps, hold -44.5 ps; shift SS hold +6.4 ps; shift FF hold
+             -44.5 ps; 86 drivers without parasitics (the unread inputs)
+scan_shift   fail: chains 0 to 11 shift through the lanes (4,978 or 4,979
+             flops each); the chain from ``scan_in[12]`` has 2 loads after
+             1 flop at net ``_0284_``
+===========  ===================================================================
+
+Flat hold at FF is 12.7 ps worse than sign-off's, which times the lanes
+by their views. The top's own chain fault has not been traced.
+
+T22
+===
+
+T22 is the top flow with the RTL changes above (the pops and pushes of the
+stream unit and the ingest, and the ingest's output register), from
+synthesis on L13's views, at 4 threads up to the clock tree. The RTL bench
+(15 of 15), coverage and mutants passed, as did the four-state reset
+simulation. The clock tree stopped after 16 minutes in its cfg_clk
+balance:
+
+.. code-block:: text
+
+   [INFO FLW-1148] core reset synchronizer clocked at 520.9 ps at SS after 8 buffers, registers' mean 665.3 ps
+   [INFO FLW-0953] crossing registers: 93 on cfg_clk, 95 on core_clk
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The first global route of the hook had ended with no overflow, and the
+incremental route after the balance buffers left some. The hook's
+incremental routes now allow congestion, since the routing stage routes
+every net again; this has not been run yet.

@@ -4,6 +4,10 @@
 include = ["signoff/rdo.limits.toml", "flow/rdo/power_sources.toml"]
 design = "designs/rdo.json"
 
+# cfg_clk is core_clk divided by two and rises with it, so paths between
+# the domains are timed as synchronous paths in both directions.
+related_clocks = [["cfg_clk", "core_clk"]]
+
 [vars]
 lane_views = "build/rdo_lane/views"
 

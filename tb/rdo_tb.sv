@@ -244,17 +244,21 @@ module rdo_tb;
 
   // Two-flop views of the reset synchronizers. A port is judged from the
   // edge at which the synchronizer output would hold the domain in reset.
-  // They start released so that power-up state is not judged.
+  // They start released so that power-up state is not judged. The output
+  // streams, as the AXI responses, are judged only after the first reset,
+  // since a gate-level run starts every flop at a random value.
   logic [1:0] core_sync = 2'b11;
   logic [1:0] cfg_sync = 2'b11;
   wire        core_in_reset = !core_sync[1];
   wire        cfg_in_reset = !cfg_sync[1];
   int unsigned core_resets = 0;
+  bit          core_reset_seen = 1'b0;
 
   always @(posedge core_clk) begin : core_monitor
     cycle <= cycle + 1;
     core_sync <= {core_sync[0], core_rst_n};
     if (core_in_reset) begin
+      core_reset_seen = 1'b1;
       if (mc_ready)
         fail($sformatf("mc_ready high at cycle %0d while the core is in reset", cycle));
       if (ff_ready)
@@ -434,9 +438,9 @@ module rdo_tb;
     logic [113:0] expected;
     if (core_in_reset)
       ec_resync = 1'b1;
-    else if (ec_waiting && (!ec_valid || {ec_last, ec_first, ec_data} !== ec_offered))
+    else if (core_reset_seen && ec_waiting && (!ec_valid || {ec_last, ec_first, ec_data} !== ec_offered))
       fail($sformatf("EC beat withdrawn or changed before ec_ready at cycle %0d", cycle));
-    ec_waiting = ec_valid && !ec_ready && !core_in_reset;
+    ec_waiting = ec_valid && !ec_ready && !core_in_reset && core_reset_seen;
     ec_offered = {ec_last, ec_first, ec_data};
     if (ec_valid && ec_ready) begin
       if (ec_resync) begin
@@ -472,9 +476,9 @@ module rdo_tb;
     logic [81:0] expected;
     if (core_in_reset)
       lf_resync = 1'b1;
-    else if (lf_waiting && (!lf_valid || {lf_last, lf_first, lf_data} !== lf_offered))
+    else if (core_reset_seen && lf_waiting && (!lf_valid || {lf_last, lf_first, lf_data} !== lf_offered))
       fail($sformatf("LF beat withdrawn or changed before lf_ready at cycle %0d", cycle));
-    lf_waiting = lf_valid && !lf_ready && !core_in_reset;
+    lf_waiting = lf_valid && !lf_ready && !core_in_reset && core_reset_seen;
     lf_offered = {lf_last, lf_first, lf_data};
     if (lf_valid && lf_ready) begin
       if (lf_resync) begin

@@ -12,11 +12,11 @@ block runs at 1.1 GHz (`core_clk`) with a 550 MHz control clock (`cfg_clk`)
 on ASAP7, and is built with OpenROAD-flow-scripts and the project's own Tcl
 hooks. The lane is hardened once and placed six times.
 
-![Top after placement](doc/img/rdo_top_place.png)
+![Top after routing](doc/img/rdo_top_route.png)
 
-The picture is the placed top of run T9 (in runs/), 601.6 x 300.8 um, with
-the six lane abstracts in two rows and the top's own cells in the north
-band. doc/img/rdo_lane_route.png shows the signed-off lane after detailed
+The picture is the routed top of run T21 (in runs/), 601.6 x 300.8 um, with
+the six lane abstracts in two rows, the top's own cells in the north band
+and the channels between the lanes. doc/img/rdo_lane_route.png shows the signed-off lane after detailed
 routing and its routed ECO (run L13), with the three SRAM columns at the
 north-east and the gap between the two stacked SRAMs of the east column.
 scripts/layout_png.py made both pictures.
@@ -29,38 +29,40 @@ routed ECO of commit 32344ab, whose Vt swap of one driver cleared the last
 7 slew pins without routing) gave **SIGNOFF PASS** in a whole `signoff run
 signoff/rdo_lane.toml` at commit 16c3dab, 27 checks passed
 (runs/lane_route.rst, L13 Sign-off after the ECO). The top has not been
-detail-routed: its latest run, T21 (commit 32344ab, on the signed-off
-lane's LEF and Liberty views), ended its global route with no overflow,
-hold met and setup 55.2 ps short. The figures below come from the runs
+routed once: run T21 (commit 32344ab, on the signed-off lane's views)
+was detail-routed without violations, finished to GDS and run through a
+whole `signoff run signoff/rdo.toml`, which gives SIGNOFF FAIL with
+setup 98.8 ps and hold 31.8 ps short, slew and port-skew misses and the
+open items below (runs/top_route.rst, T21 sign-off). The figures below come from the runs
 named in the last column, whose records are in runs/. The function figures
 were measured by CI at commit c73437b.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +2.0 ps at sign-off (L13); +40.5 ps placed, +10.7 ps after the clock tree, +5.8 ps at global route (L13); top -55.2 ps at global route, worst at the ec_ready input budget (T21) | L13, T21 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +6.0 ps at sign-off (L13); top +4.6 ps at global route (T21) | L13, T21 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +2.0 ps at sign-off (L13); +40.5 ps placed, +10.7 ps after the clock tree, +5.8 ps at global route (L13); top -98.8 ps at sign-off, worst from the reset synchronizer's fanout (T21; -55.2 ps at global route) | L13, T21 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +6.0 ps at sign-off (L13); top -22.1 ps at SS and -31.8 ps at FF at sign-off (T21; +4.6 ps at global route) | L13, T21 |
 | clock tree | reported | lane latency 270 ps, skew 54.3 ps (L13); top, on global-route parasitics: lanes within 13 ps of the top registers' mean at SS and 36 ps at FF, free-tree leaves up to 101 ps after their median (T21) | L13, T21 |
 | throughput | one CU per 800 cycles | 460 cycles per CU | top bench workload |
 | decision loop | 7 cycles at most | 6 cycles from the lane's cost to the next header | RTL, spec 10.1 |
 | port budgets | MC 360, FF 450, EC 410, LF 360, AXI 910 ps | in the SDC of each mode; the lane's sign-off passes its port checks (L13) | L13 |
-| SLVT share | 28% of cells at most | lane 0.36% (L13) | L13 |
+| SLVT share | 28% of cells at most | lane 0.36% (L13), top 1.72% (T21) | L13 |
 | lane utilization | 52% at RTL freeze | 52.2% placed, 54.9% after the clock tree (L13) | L13 |
 | top outline and channels | 2:1, channels 12 um at most | 601.6 x 300.8 um, channels under 12 um | T9 |
 | static IR drop | lane 0.5%, top 1.5% | lane 0.37% (L13); top 1.46% VSS, an early estimate | L13, I2 |
 | dynamic power | reported | lane 56.1 mW in the sign-off workload, 28.5 mW of it in the SRAMs (L13) | L13 |
-| layer RC against OpenRCX | within 5% per layer | R within 3.0% on M3 to M6, C within 1.6% but +5.0% on M5, M2 too few nets to judge (L13; L11 R 19 to 33% low) | L13 |
+| layer RC against OpenRCX | within 5% per layer | read by wire segment, L13 built with the earlier set-up: R 24 to 49% high on M3 to M6, C within 3.5% after M5's recalibration; the present set-up is scaled on L13 itself, so no lane built with it has been measured | L13 |
 | pre-route against extracted slack | 35 ps on 90% of 1,000 endpoints | 90.7% (L13 after its ECO; L11 94.3%) | L13 |
 | stage margins | drift within each margin | within every margin (L13) | L13 |
-| routing and DRC | no violation | lane 0 router and 0 DRC violations (L13); top global route without overflow (T21) | L13, T21 |
+| routing and DRC | no violation | lane 0 router and 0 DRC violations (L13); top 0 router violations, drc passes on 379 of 1,891 windows (T21) | L13, T21 |
 | size | about 209,000 cells, 32 SRAMs | 428,724 cells, 24 SRAMs (six lanes) | L1 |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 27 checks (L13); top not run | L13 |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 27 checks (L13); top SIGNOFF FAIL, open: slack, clocks, electrical, gatesim, structure, crossings, levels (T21) | L13, T21 |
 
 ## Closed and open
 
 Closed:
 
 - the specification (doc/spec.rst), the interface datasheet (doc/interface.rst) and the design review table (doc/design_review.rst);
-- the bit-exact reference model and the RTL of both levels, with LANES = 6 set from the first synthesis; the RTL is frozen at commit 36cb993 (spec section 11.4), with a lane outline of 190.512 x 128.79 um (24,536.0 um2) and a top outline of 601.56 x 300.78 um (180,937.2 um2), and four changes after the freeze, each with its reason from a run (spec section 11.4), the last being the packed register arrays of the lane's datapath units (commit 756d55d), whose synthesis netlist passes the sign-off rtl check (10,142 of 10,142 registers);
+- the bit-exact reference model and the RTL of both levels, with LANES = 6 set from the first synthesis; the RTL is frozen at commit 36cb993 (spec section 11.4), with a lane outline of 190.512 x 128.79 um (24,536.0 um2) and a top outline of 601.56 x 300.78 um (180,937.2 um2), and five changes after the freeze, each with its reason from a run (spec section 11.4), the last being the handshake pops and pushes of the stream unit and the ingest and the ingest's output register (T21's global route, merged at commit 0575cb3; bench, coverage, mutants and the four-state reset simulation pass on it, no layout has been built from it);
 - the lane bench and the top bench pass, with coverage and mutants at both levels (survivors argued in runs/function.rst), run by CI at commit c73437b;
 - the project's four-state reset simulation passes at both levels;
 - the lane is signed off: L13 gives SIGNOFF PASS in a whole `signoff run signoff/rdo_lane.toml` at commit 16c3dab (27 checks passed, among them rtl, electrical, routing, drc, lvs, ir, slack, clocks, crossings, power, gatesim and equiv), and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) are written from that database, one corner a session;
@@ -69,13 +71,14 @@ Closed:
 - the lane's routed ECO is a stage of its own on the router's database (5_2_drt.odb): it swaps the driver of a net with slew misses to a faster Vt of the same footprint, which keeps every wire, and splits the nets that still miss (runs/lane_route.rst, L13 Routed ECO);
 - the top's global route converges (no overflow after 4 extra passes): the router halved M7 over the lanes by its own transition-layer rule, which the global-route hook now undoes (runs/top_route.rst, Global route);
 - the top's clock tree gives the lanes a branch of their own, balances the gated branches, early leaves and lanes on global-route parasitics, and clocks the core reset synchronizer early; at T21's global route hold is met (runs/top_route.rst, T17 to T19, T21);
-- CI passed at commit 674951e, run in a fresh clone with an empty HOME (4 passed, 0 failed, 38 minutes); the function figures above are from its run at c73437b, whose function benches are unchanged since.
+- CI passed at commit 674951e (before the RTL, bench and set-up changes of this page, which CI has not run), run in a fresh clone with an empty HOME (4 passed, 0 failed, 38 minutes); the function figures above are from its run at c73437b, whose function benches are unchanged since.
 
 Open:
 
-- The top (T21) misses setup by 55.2 ps at global route, worst at the `ec_ready` input budget into the 98-bit `ec_port` register, whose load enable carries the port's ready to 98 flops; the change that the path points to is in the RTL of the stream unit (runs/top_route.rst, T21). Leaves of the top's free register tree that hang behind long-wire repeaters end up to 101 ps after the median, and the cfg_clk tree stays 75 ps (SS) and 99 ps (FF) before core_clk at the crossing registers against 30 ps allowed. The top has not been detail-routed, so every top item of signoff/pending is open, as are flat timing and the top's scan shift.
+- The top (T21, SIGNOFF FAIL): setup -98.8 ps at the reset synchronizer's fanout and -43.9 ps at `ec_valid`, hold -31.8 ps at FF, 286 slew pins on the dispatch's per-lane stage registers, and the synchronizer's port skew of 96 ps against 45.5 ps, which follows from clocking it 130 ps early; the fix it points to is a register stage that carries the reset to each unit (not written). The routed ECO stopped on an escaped pin name before its buffering (fixed, not run again). Gate-level runs failed in the bench, which judged the output streams before the first reset (bench fixed, not run on the netlists). The cfg_clk/core_clk relation is written into the configuration but not run, and the constant AXI responses and unread inputs are not yet listed. Flat timing fails (func SS -103.9 ps, FF hold -44.5 ps) and the top's chain from scan_in[12] has a stitching fault. Leaves of the free tree end up to 101 ps after the median, and cfg_clk stays 75 ps (SS) before core_clk at the crossings against 30 ps (runs/top_route.rst, T21).
+- T22 (the RTL changes above) stopped in its clock tree with GRT-0116 in an incremental route; the hook now allows congestion there, not yet run. The top's detailed route took 3 h 41 min at 8 threads.
 - The routed ECO's split path does not converge on L13: its detailed route stops with DRT-1231 on untouched scan-enable pins, and with those nets unrouted it kept some 750 violations in its second iteration. L13 did not need it, since the Vt swap cleared the slew misses (runs/lane_route.rst, L13 Routed ECO). The flow has no fanout cap that would keep such 100-load nets from forming.
-- The lane's layer RC check fails on L13 at the edge: C +5.0% on M5 against 5%, and M2 has too few nets to judge.
+- The layer RC check now reads every layer by wire segment; the set-up changed with it (rules' R, C scaled on L13), so the lane must be built again before the check means anything, and its slack correlation and stage margins with it.
 - `make checks-lane` was run as its single commands, not through make.
 - The lane's detailed route takes 3 h 10 min at 8 threads, so `make signoff` from an empty build/ does not fit one working session and has not been run to its end.
 - The lane is 2.8 times the requirements' estimate of 24,000 cells, so the block holds 24 SRAMs instead of 32.
@@ -95,7 +98,7 @@ ASAP7 platform of OpenROAD-flow-scripts.
 | `make ci` | the test command: function checks, lane flow through placement, early sign-off of both levels |
 | `make lane-place`, `make lane-grt`, `make lane-route`, `make lane-eco`, `make lane-finish`, `make lane-views` | lane flow stages (global route, detailed route and the routed ECO each a stage of its own) and its views for the top |
 | `make checks-lane` | the project's own checks on the routed lane |
-| `make top-place`, `make top-grt`, `make top-route`, `make top-finish`, `make top-views` | top flow stages and its views |
+| `make top-place`, `make top-grt`, `make top-drt`, `make top-eco`, `make top-finish`, `make top-views` | top flow stages (as the lane's) and its views |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project checks |
 
 `build/` holds every result and is rebuilt from the committed files. A stage
