@@ -769,8 +769,8 @@ T21 sign-off
 
 ``signoff run signoff/rdo.toml -j 10 --record`` ran whole on T21's final
 database, from a checkout of commit f7fbf3e (T21's RTL, constraints and
-sign-off configuration), with L13's lane views, in 84 minutes, 66 of them
-in drc. Its figures are in runs/signoff.csv.
+sign-off configuration), with L13's lane views, in 84 minutes, about 62 of
+them in drc. Its figures are in runs/signoff.csv.
 
 .. code-block:: text
 
