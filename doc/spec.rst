@@ -318,7 +318,10 @@ A CU arrives as 385 beats on ``mc_*``: one header beat with one descriptor
 per slot, then 384 sample beats. It arrives as 384 sample beats on
 ``ff_*``. ``mc_first`` and ``ff_first`` mark the first beat of each CU, and
 ``mc_last`` and ``ff_last`` the last. The ingest joins the two streams beat
-by beat, so that sample beat ``k`` of both is dispatched together.
+by beat, so that sample beat ``k`` of both is dispatched together. The
+``mc_data`` port carries eight slots of 32 bits. Slot ``i`` feeds lane
+``i``, so with ``LANES`` = 6 the bits of slots 6 and 7
+(``mc_data[255:192]``) are not read.
 
 6.2 Output streams
 ------------------
@@ -446,13 +449,25 @@ between the domains are timed as synchronous paths, with no false or
 multicycle path.
 
 Each reset input is synchronized in its own domain by two flip-flops, both
-for assertion and for release. The synchronizer output drives the
-synchronous reset of every other flip-flop of the domain and gates every
-handshake output of the domain (``mc_ready``, ``ff_ready``, ``ec_valid``,
-``lf_valid`` for the core, ``s_axil_awready``, ``s_axil_wready``,
-``s_axil_bvalid``, ``s_axil_arready``, ``s_axil_rvalid`` for cfg). So no port
-accepts or offers a transfer while the logic behind it is in reset, and all
-of them change only at a clock edge.
+for assertion and for release. In the cfg domain the synchronizer output
+drives the synchronous reset of every other flip-flop of the domain and
+gates every handshake output of the domain (``s_axil_awready``,
+``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready``,
+``s_axil_rvalid``). In the core domain the synchronizer output feeds a
+third stage, one register for each unit (ingest, dispatch, decision,
+stream-out) and one for each lane, and each such register drives the
+synchronous reset of its unit and gates that unit's handshake outputs
+(``mc_ready`` and ``ff_ready`` from the ingest's, ``ec_valid`` and
+``lf_valid`` from the stream-out's). So the core domain enters and leaves
+reset three ``core_clk`` edges after ``core_rst_n`` changes, every core
+unit in the same cycle. No port accepts or offers a transfer while the
+logic behind it is in reset, and all of them change only at a clock edge.
+
+The third stage exists for timing. From the one synchronizer output, the
+resets and clock-gate enables of every core unit formed one net across the
+die, which missed setup by 98.8 ps at SS even with the synchronizer
+clocked 130 ps early, and the early clock broke the skew limit of port
+registers (run T21).
 
 A core reset alone clears the lanes, the ingest, dispatch, decision and
 stream-out, the core-domain status, the bank sequence and ``ctx_valid``. The
@@ -467,13 +482,14 @@ during the cfg reset takes the reset values.
 Clock gates are held open while their domain's reset is asserted, so every
 gated flip-flop sees the reset.
 
-Both stages of the core reset synchronizer are fixed side by side in the
-top's band, below the mean position of the four core handshake ports on
-the north edge, because its output gates those ports in the same cycle.
-Left to the placer, the synchronizer sat next to ``core_rst_n`` on the west
-edge, 585 um from ``ec_valid``, and that path missed setup by 128 ps (run
-T3). The path from ``core_rst_n`` to the first stage keeps its bound of one
-period.
+The third-stage registers of the ingest and the stream-out are fixed in
+the top's band, each below the mean position of the two handshake ports
+that it gates on the north edge. Left to the placer, the register that
+gated those ports sat next to ``core_rst_n`` on the west edge, 585 um from
+``ec_valid``, and that path missed setup by 128 ps (run T3). The
+synchronizer itself and the other third-stage registers are placed by
+their loads. The path from ``core_rst_n`` to the first stage keeps its
+bound of one period.
 
 9. Test
 =======
@@ -667,7 +683,14 @@ input and the registered ready, and each count's two outcomes ahead of the
 handshake input that selects between them. The ingest's output register
 loads on ``out_ready`` at its data inputs, behind a clock gate that opens
 on the beat that the framing offers. No port changes in any cycle
-(recorded with the top's routing runs). At the freeze the outlines are:
+(recorded with the top's routing runs). A sixth followed from run T21's
+sign-off, whose worst setup path ran from the core reset synchronizer
+across the die to ``u_decide`` (-98.8 ps) and whose clock check found the
+synchronizer, clocked 130 ps early for that path, 96.2 ps off its port
+registers' mean (limit 45.5 ps): the core reset reaches each unit through
+a third-stage register of its own (section 8), which moves the core
+domain's reset by one cycle and changes no transfer. At the freeze the
+outlines are:
 
 =====  ====================  ============  ==========================================
 level  outline (um)          area (um2)    basis

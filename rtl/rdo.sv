@@ -80,6 +80,39 @@ module rdo #(
     .sync_rst_n (core_sync_rst_n)
   );
 
+  // Each core unit takes the synchronized reset through a register of its
+  // own, placed by its loads. From the one synchronizer output, the reset
+  // and the clock-gate enables of every unit formed one net across the die,
+  // which missed setup by 98.8 ps even with the synchronizer clocked 130 ps
+  // early, and the early clock broke the port-register skew limit (run
+  // T21). The copies and the lanes' copies below leave reset in the same
+  // cycle, one cycle after the synchronizer. The keep attribute stops
+  // synthesis from merging the copies into one flop.
+  logic ingest_rst_n_q;
+  logic dispatch_rst_n_q;
+  logic decide_rst_n_q;
+  logic stream_rst_n_q;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    ingest_rst_n_q <= core_sync_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    dispatch_rst_n_q <= core_sync_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    decide_rst_n_q <= core_sync_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    stream_rst_n_q <= core_sync_rst_n;
+  end
+
   rdo_reset_sync u_cfg_reset_sync (
     .clk        (cfg_clk),
     .rst_n      (cfg_rst_n),
@@ -161,7 +194,7 @@ module rdo #(
     .LANES (LANES)
   ) u_ingest (
     .clk           (core_clk),
-    .rst_n         (core_sync_rst_n),
+    .rst_n         (ingest_rst_n_q),
     .scan_en       (scan_en),
     .mc_valid      (mc_valid),
     .mc_ready      (mc_ready),
@@ -205,7 +238,7 @@ module rdo #(
     .LANES (LANES)
   ) u_dispatch (
     .clk           (core_clk),
-    .rst_n         (core_sync_rst_n),
+    .rst_n         (dispatch_rst_n_q),
     .scan_en       (scan_en),
     .in_valid      (joined_valid),
     .in_ready      (joined_ready),
@@ -270,7 +303,7 @@ module rdo #(
 
     (* keep *)
     always_ff @(posedge core_clk) begin
-      if (!core_sync_rst_n) begin
+      if (!lane_rst_n_q) begin
         stage_valid_q <= 1'b0;
       end else begin
         stage_valid_q <= dsp_valid;
@@ -323,7 +356,7 @@ module rdo #(
     .LANES (LANES)
   ) u_decide (
     .clk           (core_clk),
-    .rst_n         (core_sync_rst_n),
+    .rst_n         (decide_rst_n_q),
     .scan_en       (scan_en),
     .cost_valid    (cost_valid),
     .cost_value    (cost_value),
@@ -358,7 +391,7 @@ module rdo #(
     .LANES (LANES)
   ) u_stream (
     .clk       (core_clk),
-    .rst_n     (core_sync_rst_n),
+    .rst_n     (stream_rst_n_q),
     .scan_en   (scan_en),
     .win_valid (win_valid),
     .win_slot  (win_slot),

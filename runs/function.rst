@@ -158,3 +158,25 @@ function checks of both levels in a fresh clone and passed, and the
 four-state reset simulation (``scripts/xprop_reset.sh all``) passes at
 both levels (0 control bits unknown, 216 cycles at the lane and 231 at
 the top).
+
+Core reset third stage
+======================
+
+The sixth RTL change after the freeze (specification, sections 8 and 11.4)
+gives each core unit and lane a register of its own after the core reset
+synchronizer. The top bench's reset view, still at two stages, failed it
+at once, as it should on a port that closes one cycle later than its view
+expects:
+
+.. code-block:: text
+
+   fail run/test=core_reset: BENCH FAIL: mc_ready high at cycle 1165 while the core is in reset
+   fail run/test=framing: BENCH FAIL: mc_ready high at cycle 10113 while the core is in reset
+
+With the bench's view at the three stages that the specification now
+states, ``signoff run signoff/rdo.toml --only lock,design,bench,coverage,mutants``
+gave bench 15 of 15, coverage 3 of 3 and mutants 2 of 2 items, with the
+same survivor 25 as before, and 460 cycles per CU. The four-state reset
+simulation passes at both levels (``scripts/xprop_reset.sh all``: 0 control
+bits unknown in 216 cycles on the lane and 231 at the top).
+

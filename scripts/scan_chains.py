@@ -126,7 +126,13 @@ def load_index(modules, module_name):
 
 
 def trace(modules, module_name, start, indexes):
-    """Returns the scan_out bit reached, and the flops and inversions on the way."""
+    """Returns the scan_out bit reached, and the flops and inversions on the way.
+
+    A chain continues at a flop's SI, a block's scan_in, a scan_out port,
+    and through buffers, inverters, assigns and lockup latches. A block's
+    other inputs are functional loads: a top flop whose output reaches a
+    lane's dispatch pins through an inverter is not a fork of its chain
+    (run T21, chain from scan_in[12])."""
     if module_name not in indexes:
         indexes[module_name] = load_index(modules, module_name)
     loads = indexes[module_name]
@@ -147,7 +153,7 @@ def trace(modules, module_name, start, indexes):
             for kind, master, instance, pin, pins in loads.get(current, []):
                 if kind == "assign":
                     pending.append((pin, inverted))
-                elif kind == "block":
+                elif kind == "block" and re.match(r"^scan_in(\[\d+\])?$", pin):
                     steps.append(("block", (master, pin, pins), inverted))
                 elif SCAN_FLOP.match(master) and pin == "SI":
                     if "QN" not in pins:

@@ -47,11 +47,46 @@ gds  = "$lane_views/rdo_lane.gds"
 lib  = { slow = "$lane_views/rdo_lane_slow.lib", typical = "$lane_views/rdo_lane_typical.lib", fast = "$lane_views/rdo_lane_fast.lib" }
 
 # ==========================================================================
+# Structure
+# ==========================================================================
+# Every AXI4-Lite response is OKAY (specification, section 7), so the two
+# response codes are constant by design.
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY by the specification (section 7)"
+
+# mc_data carries eight 32-bit slots (specification, section 6), one for
+# each lane. With LANES = 6, slots 6 and 7 have no lane and are not read.
+[[allow]]
+what   = "unread_input"
+names  = [
+    "mc_data[192]", "mc_data[193]", "mc_data[194]", "mc_data[195]",
+    "mc_data[196]", "mc_data[197]", "mc_data[198]", "mc_data[199]",
+    "mc_data[200]", "mc_data[201]", "mc_data[202]", "mc_data[203]",
+    "mc_data[204]", "mc_data[205]", "mc_data[206]", "mc_data[207]",
+    "mc_data[208]", "mc_data[209]", "mc_data[210]", "mc_data[211]",
+    "mc_data[212]", "mc_data[213]", "mc_data[214]", "mc_data[215]",
+    "mc_data[216]", "mc_data[217]", "mc_data[218]", "mc_data[219]",
+    "mc_data[220]", "mc_data[221]", "mc_data[222]", "mc_data[223]",
+    "mc_data[224]", "mc_data[225]", "mc_data[226]", "mc_data[227]",
+    "mc_data[228]", "mc_data[229]", "mc_data[230]", "mc_data[231]",
+    "mc_data[232]", "mc_data[233]", "mc_data[234]", "mc_data[235]",
+    "mc_data[236]", "mc_data[237]", "mc_data[238]", "mc_data[239]",
+    "mc_data[240]", "mc_data[241]", "mc_data[242]", "mc_data[243]",
+    "mc_data[244]", "mc_data[245]", "mc_data[246]", "mc_data[247]",
+    "mc_data[248]", "mc_data[249]", "mc_data[250]", "mc_data[251]",
+    "mc_data[252]", "mc_data[253]", "mc_data[254]", "mc_data[255]"
+]
+reason = "slots 6 and 7 of mc_data have no lane with LANES = 6 (specification, section 6)"
+
+# ==========================================================================
 # Crossings
 # ==========================================================================
 # Each reset is asserted asynchronously and reaches only the first stage of
-# its own two-flop synchronizer, whose output is the domain's synchronous
-# reset.
+# its own two-flop synchronizer. The cfg synchronizer's output is the cfg
+# domain's synchronous reset; the core synchronizer's output feeds one
+# register for each core unit and lane (specification, section 8).
 [[crossing]]
 scheme = "synchroniser"
 from   = ["core_rst_n", "cfg_rst_n"]

@@ -242,21 +242,23 @@ module rdo_tb;
   // Reset synchronizer views
   // ==========================================================================
 
-  // Two-flop views of the reset synchronizers. A port is judged from the
-  // edge at which the synchronizer output would hold the domain in reset.
-  // They start released so that power-up state is not judged. The output
-  // streams, as the AXI responses, are judged only after the first reset,
-  // since a gate-level run starts every flop at a random value.
-  logic [1:0] core_sync = 2'b11;
+  // Views of the reset synchronizers: three stages in the core domain (two
+  // synchronizer flops and the units' own reset registers), two in the cfg
+  // domain (specification, section 8). A port is judged from the edge at
+  // which the last stage would hold the domain in reset. They start
+  // released so that power-up state is not judged. The output streams, as
+  // the AXI responses, are judged only after the first reset, since a
+  // gate-level run starts every flop at a random value.
+  logic [2:0] core_sync = 3'b111;
   logic [1:0] cfg_sync = 2'b11;
-  wire        core_in_reset = !core_sync[1];
+  wire        core_in_reset = !core_sync[2];
   wire        cfg_in_reset = !cfg_sync[1];
   int unsigned core_resets = 0;
   bit          core_reset_seen = 1'b0;
 
   always @(posedge core_clk) begin : core_monitor
     cycle <= cycle + 1;
-    core_sync <= {core_sync[0], core_rst_n};
+    core_sync <= {core_sync[1:0], core_rst_n};
     if (core_in_reset) begin
       core_reset_seen = 1'b1;
       if (mc_ready)

@@ -14,10 +14,10 @@ read_sdc $::env(RDO_SDC)
 # than on placement parasitics at SS (free registers +76 ps), so that
 # branches balanced on placement parasitics ended 65 ps apart at global
 # route, and the top's registers ran about 85 ps later than the lanes,
-# whose insertion comes from their views. The branches that this hook
-# builds (lanes, reset synchronizer) are built first on placement
-# parasitics, since repair_clock_nets stops with EST-0104 (inconsistent
-# parasitics state) once the router follows edits (run T21). The design is
+# whose insertion comes from their views. The lane branch that this hook
+# builds is built first on placement parasitics, since repair_clock_nets
+# stops with EST-0104 (inconsistent parasitics state) once the router
+# follows edits (run T21). The design is
 # then legalized and routed once, with the routing stage's hook (pre_grt.tcl
 # beside this file) and the congestion iterations of its GLOBAL_ROUTE_ARGS,
 # which the flow clears in this stage. The router follows each balance
@@ -130,8 +130,7 @@ proc branch_means {branches corner} {
 # Branches built before the global route
 # ==========================================================================
 
-# Lane branch and core reset synchronizer leaf (their balance follows the
-# gated branches below)
+# Lane branch (its balance follows the gated branches below)
 set block [ord::get_db_block]
 if {[info exists ::rdo_lane_clock_pins]} {
     set block [ord::get_db_block]
@@ -180,38 +179,6 @@ if {[info exists ::rdo_lane_clock_pins]} {
     # The nets made through odb need fresh parasitics before the repair
     # (EST-0104 otherwise).
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-    repair_clock_nets
-    estimate_parasitics -placement
-}
-
-set reset_skew_ps 130.0
-set lane_net [$block findNet core_clk_lanes]
-if {$lane_net ne "NULL"} {
-    set reset_pins {}
-    foreach inst [$block getInsts] {
-        if {[string match "u_core_reset_sync/*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-            lappend reset_pins [$inst findITerm CLK]
-        }
-    }
-    if {[llength $reset_pins] != 2} {
-        utl::error FLW 1147 "expected the two stages of the core reset synchronizer, found [llength $reset_pins]"
-    }
-    set clock_cell [lindex [split [string trim $::env(CTS_BUF_LIST)]] end]
-    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $clock_cell] reset_clock_leaf]
-    set leaf_net [odb::dbNet_create $block core_clk_reset_sync]
-    $leaf_net setSigType CLOCK
-    [$leaf findITerm A] connect $lane_net
-    [$leaf findITerm Y] connect $leaf_net
-    lassign [[[lindex $reset_pins 0] getInst] getLocation] x y
-    $leaf setLocation $x $y
-    $leaf setPlacementStatus PLACED
-    set sync_pins {}
-    foreach iterm $reset_pins {
-        $iterm disconnect
-        $iterm connect $leaf_net
-        lappend sync_pins [get_pins [[$iterm getInst] getName]/CLK]
-    }
     estimate_parasitics -placement
     repair_clock_nets
     estimate_parasitics -placement
@@ -444,43 +411,6 @@ if {[info exists ::rdo_lane_clock_pins]} {
             $pin [dict get $values slow] [dict get $values fast]]
     }
     utl::info FLW 1137 "lane branch: $root_buffers buffers before the register tree, $lane_buffers before the lanes"
-}
-
-# ==========================================================================
-# Core reset synchronizer
-# ==========================================================================
-
-# The synchronizer's second stage drives the synchronous reset of the whole
-# core across the die, and sits at the north edge by the handshake ports
-# (pre_place.tcl), where its leaf came 60 ps after the mean: that path
-# missed setup by 121.3 ps at SS (run T18). Both stages are clocked
-# early on purpose, from a leaf of their own on the lane branch's root net,
-# delayed to 130 ps before the registers' mean arrival.
-set lane_net [$block findNet core_clk_lanes]
-if {$lane_net ne "NULL"} {
-    set sync_pins {}
-    foreach inst [$block getInsts] {
-        if {[string match "u_core_reset_sync/*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-            lappend sync_pins [get_pins [$inst getName]/CLK]
-        }
-    }
-    set register_pins {}
-    foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] ne "rdo_lane"} {
-            lappend register_pins $pin
-        }
-    }
-    sta::worst_slack_cmd max
-    set wanted [expr {[mean_clock_arrival_ps $register_pins slow] - $reset_skew_ps}]
-    set early [expr {$wanted - [mean_clock_arrival_ps $sync_pins slow]}]
-    set count [expr {int(round($early / [dict get $step slow]))}]
-    if {$count > 0} {
-        add_delay_chain $delay_buffer reset_clock_leaf A $count reset_balance
-    }
-    clock_parasitics
-    sta::worst_slack_cmd max
-    utl::info FLW 1148 [format "core reset synchronizer clocked at %.1f ps at SS after %d buffers, registers' mean %.1f ps" \
-        [mean_clock_arrival_ps $sync_pins slow] [expr {max($count, 0)}] [mean_clock_arrival_ps $register_pins slow]]
 }
 
 # ==========================================================================
