@@ -123,13 +123,13 @@ The findings of the first review are listed below.
 |       |                                    |          | a block's last beat.               |                                |         |
 +-------+------------------------------------+----------+------------------------------------+--------------------------------+---------+
 | DR-7  | ``core_rst_n`` falls between       | medium   | Each handshake output is gated by  | top core_reset, top cfg_reset, | passed  |
-|       | edges, but the synchronous-reset   |          | its domain's synchronizer output   | lane reset (seeds 1 and 2)     |         |
-|       | ``mc_ready`` register stays high   |          | after the port register. A         |                                |         |
-|       | to the next edge, where motion     |          | response owed at a cfg reset is    |                                |         |
-|       | compensation counts a beat that    |          | specified as dropped.              |                                |         |
-|       | the reset then drops. On AXI a     |          |                                    |                                |         |
-|       | write is accepted and its          |          |                                    |                                |         |
-|       | ``bvalid`` never comes.            |          |                                    |                                |         |
+|       | edges, but the synchronous-reset   |          | the reset of the unit behind it    | lane reset (seeds 1 and 2)     |         |
+|       | ``mc_ready`` register stays high   |          | after the port register: the cfg   |                                |         |
+|       | to the next edge, where motion     |          | synchronizer's output, or the core |                                |         |
+|       | compensation counts a beat that    |          | unit's third-stage reset register  |                                |         |
+|       | the reset then drops. On AXI a     |          | (spec section 8). A response owed  |                                |         |
+|       | write is accepted and its          |          | at a cfg reset is specified as     |                                |         |
+|       | ``bvalid`` never comes.            |          | dropped.                           |                                |         |
 +-------+------------------------------------+----------+------------------------------------+--------------------------------+---------+
 | DR-8  | A clock gate whose enable resets   | medium   | ``rdo_clock_gate`` is held open    | four-state reset simulation at | partial |
 |       | to 0 passes no edge during reset.  |          | while its domain's reset is        | both levels (passed), gate     |         |
