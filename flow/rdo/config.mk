@@ -132,6 +132,12 @@ export POST_GLOBAL_PLACE_TCL = $(RDO_FLOW)/scan_stitch.tcl
 # and the lower lanes' per-lane registers in the channel above their pins.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(RDO_FLOW)/pre_place.tcl
 
+# Slew and capacitance are repaired 20% inside the Liberty limits, as in
+# the lane: T21, repaired to the limits themselves, ended its routed ECO
+# with 286 slew pins over 0.32 ns at SS on extracted parasitics.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # Setup repair at the end of placement
 export POST_DETAIL_PLACE_TCL = $(RDO_FLOW)/post_detail_place.tcl
 export RDO_SCAN_BUFFER       = BUFx2_ASAP7_75t_L
