@@ -456,9 +456,9 @@ gates every handshake output of the domain (``s_axil_awready``,
 ``s_axil_rvalid``). In the core domain the synchronizer output feeds a
 third stage, one register for each unit (ingest, dispatch, decision,
 stream-out) and one for each lane, and each such register drives the
-synchronous reset of its unit and gates that unit's handshake outputs
-(``mc_ready`` and ``ff_ready`` from the ingest's, ``ec_valid`` and
-``lf_valid`` from the stream-out's). So the core domain enters and leaves
+synchronous reset of its unit. Two more third-stage registers gate the
+handshake outputs, one for the ingest's (``mc_ready``, ``ff_ready``) and one
+for the stream-out's (``ec_valid``, ``lf_valid``). So the core domain enters and leaves
 reset three ``core_clk`` edges after ``core_rst_n`` changes, every core
 unit in the same cycle. No port accepts or offers a transfer while the
 logic behind it is in reset, and all of them change only at a clock edge.
@@ -482,13 +482,15 @@ during the cfg reset takes the reset values.
 Clock gates are held open while their domain's reset is asserted, so every
 gated flip-flop sees the reset.
 
-The third-stage registers of the ingest and the stream-out are fixed in
-the top's band, each below the mean position of the two handshake ports
-that it gates on the north edge. Left to the placer, the register that
-gated those ports sat next to ``core_rst_n`` on the west edge, 585 um from
-``ec_valid``, and that path missed setup by 128 ps (run T3). The
-synchronizer itself and the other third-stage registers are placed by
-their loads. The path from ``core_rst_n`` to the first stage keeps its
+The two third-stage registers that gate the handshake ports are fixed in
+the top's band, each below the mean position of the two ports that it
+gates on the north edge. Left to the placer, the register that gated those
+ports sat next to ``core_rst_n`` on the west edge, 585 um from
+``ec_valid``, and that path missed setup by 128 ps (run T3); gated from the
+stream-out's own reset register, ``ec_valid`` hung at the end of that
+unit's reset tree and missed by 32.1 ps after placement (run T23). The
+synchronizer itself and the units' own reset registers are placed by their
+loads. The path from ``core_rst_n`` to the first stage keeps its
 bound of one period.
 
 9. Test

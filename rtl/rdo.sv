@@ -86,9 +86,15 @@ module rdo #(
   // which missed setup by 98.8 ps even with the synchronizer clocked 130 ps
   // early, and the early clock broke the port-register skew limit (run
   // T21). The copies and the lanes' copies below leave reset in the same
-  // cycle, one cycle after the synchronizer. The keep attribute stops
-  // synthesis from merging the copies into one flop.
+  // cycle, one cycle after the synchronizer. The ingest and the stream-out
+  // take a second copy that gates their handshake outputs and sits by those
+  // ports: from the unit's own copy, the gate of ec_valid hung at the end of
+  // the stream-out's reset tree and missed its output budget by 32.1 ps
+  // after placement (run T23). The keep attribute stops synthesis from
+  // merging the copies into one flop.
   logic ingest_rst_n_q;
+  logic ingest_port_rst_n_q;
+  logic stream_port_rst_n_q;
   logic dispatch_rst_n_q;
   logic decide_rst_n_q;
   logic stream_rst_n_q;
@@ -96,6 +102,16 @@ module rdo #(
   (* keep *)
   always_ff @(posedge core_clk) begin
     ingest_rst_n_q <= core_sync_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    ingest_port_rst_n_q <= core_sync_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    stream_port_rst_n_q <= core_sync_rst_n;
   end
 
   (* keep *)
@@ -195,6 +211,7 @@ module rdo #(
   ) u_ingest (
     .clk           (core_clk),
     .rst_n         (ingest_rst_n_q),
+    .port_rst_n    (ingest_port_rst_n_q),
     .scan_en       (scan_en),
     .mc_valid      (mc_valid),
     .mc_ready      (mc_ready),
@@ -392,6 +409,7 @@ module rdo #(
   ) u_stream (
     .clk       (core_clk),
     .rst_n     (stream_rst_n_q),
+    .port_rst_n (stream_port_rst_n_q),
     .scan_en   (scan_en),
     .win_valid (win_valid),
     .win_slot  (win_slot),

@@ -7,6 +7,9 @@ module rdo_ingest #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  // Copy of rst_n from a register of its own beside the ports, which gates
+  // the handshake outputs (specification, section 8)
+  input  logic                  port_rst_n,
   input  logic                  scan_en,
 
   input  logic                  mc_valid,
@@ -60,7 +63,7 @@ module rdo_ingest #(
   // during reset every register that the push steers is reset or loaded
   // anyway. In run T21, ff_valid missed setup by 43.3 ps at ff_count_q
   // through the count's adder.
-  assign mc_ready       = mc_ready_q && rst_n;
+  assign mc_ready       = mc_ready_q && port_rst_n;
   assign mc_push        = mc_valid && mc_ready_q;
   assign mc_count_plus  = mc_count_q + 2'd1 - {1'b0, mc_pop};
   assign mc_count_same  = mc_count_q - {1'b0, mc_pop};
@@ -126,7 +129,7 @@ module rdo_ingest #(
   logic                     ff_pop;
 
   // Push and count as for motion compensation (above)
-  assign ff_ready       = ff_ready_q && rst_n;
+  assign ff_ready       = ff_ready_q && port_rst_n;
   assign ff_push        = ff_valid && ff_ready_q;
   assign ff_count_plus  = ff_count_q + 2'd1 - {1'b0, ff_pop};
   assign ff_count_same  = ff_count_q - {1'b0, ff_pop};

@@ -7,6 +7,9 @@ module rdo_stream #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  // Copy of rst_n from a register of its own beside the ports, which gates
+  // the handshake outputs (specification, section 8)
+  input  logic                    port_rst_n,
   input  logic                    scan_en,
 
   input  logic                    win_valid,
@@ -485,7 +488,7 @@ module rdo_stream #(
     end
   end
 
-  assign ec_valid = ec_valid_q && rst_n;
+  assign ec_valid = ec_valid_q && port_rst_n;
   assign ec_data  = ec_port_q[95:0];
   assign ec_first = ec_port_q[96];
   assign ec_last  = ec_port_q[97];
@@ -577,7 +580,7 @@ module rdo_stream #(
     end
   end
 
-  assign lf_valid = lf_valid_q && rst_n;
+  assign lf_valid = lf_valid_q && port_rst_n;
   assign lf_data  = lf_port_q[63:0];
   assign lf_first = lf_port_q[64];
   assign lf_last  = lf_port_q[65];

@@ -3,14 +3,14 @@
 # lower lanes' registers
 # ==========================================================================
 
-# The third-stage reset registers of the ingest and the stream-out gate the
-# handshake outputs mc_ready, ff_ready, ec_valid and lf_valid on the north
-# edge (spec section 8). Left to the placer, the register that gated those
+# The third-stage port reset registers of the ingest and the stream-out
+# gate the handshake outputs mc_ready, ff_ready, ec_valid and lf_valid on
+# the north edge (spec section 8). Left to the placer, the register that gated those
 # ports sat next to core_rst_n on the west edge, and its path to ec_valid,
 # 585 um away, missed setup by 128 ps at SS after the clock tree (run T3).
 # Each of the two is therefore fixed in the band, below the mean x of the
 # two ports that it gates, at the first free span of the third row below
-# the die's north edge. The synchronizer and the other third-stage
+# the die's north edge. The synchronizer and the units' own reset
 # registers are left to the placer.
 
 set block [ord::get_db_block]
@@ -86,8 +86,8 @@ proc fix_port_register {block row register ports} {
     utl::info FLW 983 [format "%s fixed at (%.3f, %.3f)" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-fix_port_register $block $port_row ingest_rst_n_q {mc_ready ff_ready}
-fix_port_register $block $port_row stream_rst_n_q {ec_valid lf_valid}
+fix_port_register $block $port_row ingest_port_rst_n_q {mc_ready ff_ready}
+fix_port_register $block $port_row stream_port_rst_n_q {ec_valid lf_valid}
 
 # ==========================================================================
 # Per-lane registers of the lower row
