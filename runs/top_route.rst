@@ -857,3 +857,45 @@ The first global route of the hook had ended with no overflow, and the
 incremental route after the balance buffers left some. The hook's
 incremental routes now allow congestion, since the routing stage routes
 every net again; this has not been run yet.
+
+T23
+===
+
+The build folder of the earlier sessions was gone at the start of this
+one, so the lane is built again from an empty build (L14, with the layer
+RC set-up of commit 747c979), and the top starts on early lane views:
+``make top-lane-views`` wrote the abstract and one-corner Liberty views of
+L14's clocked database (4_cts.odb), one corner a session.
+
+T23 is the top flow of commit 6a97f80 (the core reset's third stage, the
+synchronizer clocked with the other registers) from synthesis on those
+views, with the top's slew and capacitance margins of 20% from the
+placement stage on. Synthesis kept the six unit reset copies apart
+(``ingest_rst_n_q``, ``dispatch_rst_n_q``, ``decide_rst_n_q``,
+``stream_rst_n_q`` and one ``lane_rst_n_q`` a lane). The placed database,
+read again in OpenROAD (SS, placement parasitics, ideal clocks), missed
+setup at one endpoint only:
+
+.. code-block:: text
+
+   worst slack max -32.1
+   stream_rst_n_q$_DFF_P_/QN -> ec_valid   (1 endpoint)
+
+The port gate of ``ec_valid`` hung at the end of the stream-out's reset
+tree: 191.4 ps of inverters and wire buffers from the register, then the
+gate and 140 ps of wire to the port. The ingest and the stream-out
+therefore take a second third-stage register that gates only their
+handshake outputs, fixed by those ports, and their own reset registers
+are left to the placer (commit 3a43488). T23 was stopped in its clock
+tree and follows as T24.
+
+The first chain of the top, from ``scan_in[12]``, now begins at
+``g_lane[3].stage_kind_q[0]``, whose output reaches lane 3's ``dsp_kind``
+pin through an inverter. The chain tracer had counted any input pin of a
+lane as a chain step, so such a flop read as a fork ("2 loads after 1
+flops"), which is the message that T21's chain 12 gave. The tracer now
+takes only a lane's ``scan_in`` pins as chain steps
+(tests/faults/scan_shift/chain_trace.sh: a netlist with such a load
+traces, the same netlist with a second SI on the flop fails; the earlier
+tracer failed the first). T21's netlist is gone, so the fault of its
+chain 12 is explained by this reading, not shown on it.
