@@ -180,3 +180,8 @@ same survivor 25 as before, and 460 cycles per CU. The four-state reset
 simulation passes at both levels (``scripts/xprop_reset.sh all``: 0 control
 bits unknown in 216 cycles on the lane and 231 at the top).
 
+
+The port gates' own third-stage registers (commit 3a43488) were run the
+same way: bench 15 of 15, coverage 3 of 3, mutants 2 of 2 with survivor 25
+alone, and the four-state reset simulation at both levels (0 control bits
+unknown).
