@@ -62,7 +62,7 @@ were measured by CI at commit c479c8d.
 Closed:
 
 - the specification (doc/spec.rst), the interface datasheet (doc/interface.rst) and the design review table (doc/design_review.rst);
-- the bit-exact reference model and the RTL of both levels, with LANES = 6 set from the first synthesis; the RTL is frozen at commit 36cb993 (spec section 11.4), with a lane outline of 190.512 x 128.79 um (24,536.0 um2) and a top outline of 601.56 x 300.78 um (180,937.2 um2), and five changes after the freeze, each with its reason from a run (spec section 11.4), the last being the handshake pops and pushes of the stream unit and the ingest and the ingest's output register (T21's global route, merged at commit 0575cb3; bench, coverage, mutants and the four-state reset simulation pass on it, no layout has been built from it);
+- the bit-exact reference model and the RTL of both levels, with LANES = 6 set from the first synthesis; the RTL is frozen at commit 36cb993 (spec section 11.4), with a lane outline of 190.512 x 128.79 um (24,536.0 um2) and a top outline of 601.56 x 300.78 um (180,937.2 um2), and six changes after the freeze, each with its reason from a run (spec section 11.4): the fifth, the handshake pops and pushes of the stream unit and the ingest and the ingest's output register (T21's global route, commit 0575cb3), and the sixth, a third reset stage of one register per core unit and lane plus two that gate the handshake ports, with the synchronizer clocked with the other registers (T21's sign-off and T23's placement, commits 6a97f80 and 3a43488); bench, coverage, mutants and the four-state reset simulation pass on both (runs/function.rst), and no routed layout has been built from them;
 - the lane bench and the top bench pass, with coverage and mutants at both levels (survivors argued in runs/function.rst), run by CI at commit c479c8d;
 - the project's four-state reset simulation passes at both levels;
 - the lane is signed off: L13 gives SIGNOFF PASS in a whole `signoff run signoff/rdo_lane.toml` at commit 16c3dab (27 checks passed, among them rtl, electrical, routing, drc, lvs, ir, slack, clocks, crossings, power, gatesim and equiv), and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) are written from that database, one corner a session;
@@ -70,13 +70,13 @@ Closed:
 - the lane's rtl check passes on L13's netlist, with the packed register arrays;
 - the lane's routed ECO is a stage of its own on the router's database (5_2_drt.odb): it swaps the driver of a net with slew misses to a faster Vt of the same footprint, which keeps every wire, and splits the nets that still miss (runs/lane_route.rst, L13 Routed ECO);
 - the top's global route converges (no overflow after 4 extra passes): the router halved M7 over the lanes by its own transition-layer rule, which the global-route hook now undoes (runs/top_route.rst, Global route);
-- the top's clock tree gives the lanes a branch of their own, balances the gated branches, early leaves and lanes on global-route parasitics, and clocks the core reset synchronizer early; at T21's global route hold is met (runs/top_route.rst, T17 to T19, T21);
+- the top's clock tree gives the lanes a branch of their own and balances the gated branches, early leaves and lanes on global-route parasitics; at T21's global route hold is met (runs/top_route.rst, T17 to T19, T21);
 - CI passed at commit c479c8d, run in a fresh clone with an empty HOME (4 passed, 0 failed, 38 minutes): function checks of both levels on the present RTL and bench, the lane flow through placement with the present layer RC set-up, and the early sign-off of both levels.
 
 Open:
 
-- The top (T21, SIGNOFF FAIL): setup -98.8 ps at the reset synchronizer's fanout and -43.9 ps at `ec_valid`, hold -31.8 ps at FF, 286 slew pins on the dispatch's per-lane stage registers, and the synchronizer's port skew of 96 ps against 45.5 ps, which follows from clocking it 130 ps early; the fix it points to is a register stage that carries the reset to each unit (not written). The routed ECO stopped on an escaped pin name before its buffering (fixed, not run again). Gate-level runs failed in the bench, which judged the output streams before the first reset (bench fixed, not run on the netlists). The cfg_clk/core_clk relation is written into the configuration but not run, and the constant AXI responses and unread inputs are not yet listed. Flat timing fails (func SS -103.9 ps, FF hold -44.5 ps) and the top's chain from scan_in[12] has a stitching fault. Leaves of the free tree end up to 101 ps after the median, and cfg_clk stays 75 ps (SS) before core_clk at the crossings against 30 ps (runs/top_route.rst, T21).
-- T22 (the RTL changes above) stopped in its clock tree with GRT-0116 in an incremental route; the hook now allows congestion there, not yet run. The top's detailed route took 3 h 41 min at 8 threads.
+- The top (T21, SIGNOFF FAIL): setup -98.8 ps at the reset synchronizer's fanout and -43.9 ps at `ec_valid`, hold -31.8 ps at FF, 286 slew pins on the dispatch's per-lane stage registers, and the synchronizer's port skew of 96 ps against 45.5 ps, which followed from clocking it 130 ps early. The sixth RTL change answers the reset items, and the top now repairs slew and capacitance 20% inside the limits, as the lane does; neither has been routed. The routed ECO stopped on an escaped pin name before its buffering (fixed, not run again). Gate-level runs failed in the bench, which judged the output streams before the first reset (bench fixed, not run on a netlist). The cfg_clk/core_clk relation, the constant AXI responses and the unread slots of `mc_data` (64 of the 86 unread inputs that T21's sign-off named; the other 22 were not read off before T21's build was lost) are written into the configuration, not yet run. Flat timing fails (func SS -103.9 ps, FF hold -44.5 ps). The fault that the scan check gave on the top's chain from scan_in[12] is the tracer's reading of a lane's functional input as a chain step (tracer fixed and tested on a small netlist, not run on a top netlist). Leaves of the free tree end up to 101 ps after the median, and cfg_clk stays 75 ps (SS) before core_clk at the crossings against 30 ps, and its clock-pin slew was 165 ps at TT (runs/top_route.rst, T21).
+- The build of the earlier sessions was lost, so the signed-off lane L13 and T21's databases are gone; the lane is being built again (L14) and the top runs on early views of it (T23, T24). T22 stopped in its clock tree with GRT-0116 in an incremental route; the hook now allows congestion there. The top's detailed route took 3 h 41 min at 8 threads.
 - The routed ECO's split path does not converge on L13: its detailed route stops with DRT-1231 on untouched scan-enable pins, and with those nets unrouted it kept some 750 violations in its second iteration. L13 did not need it, since the Vt swap cleared the slew misses (runs/lane_route.rst, L13 Routed ECO). The flow has no fanout cap that would keep such 100-load nets from forming.
 - The layer RC check now reads every layer by wire segment; the set-up changed with it (rules' R, C scaled on L13), so the lane must be built again before the check means anything, and its slack correlation and stage margins with it.
 - `make checks-lane` was run as its single commands, not through make.
