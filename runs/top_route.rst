@@ -899,3 +899,21 @@ takes only a lane's ``scan_in`` pins as chain steps
 traces, the same netlist with a second SI on the flop fails; the earlier
 tracer failed the first). T21's netlist is gone, so the fault of its
 chain 12 is explained by this reading, not shown on it.
+
+T24
+===
+
+T24 is the top flow of commit 3a43488 from synthesis on the same early
+lane views. Placement, read again (SS, placement parasitics, ideal
+clocks), left 3 endpoints under zero, worst -13.9 ps from ``ec_ready`` into
+``ec_port_q`` (TNS -32.6 ps); the port gate of ``ec_valid`` now meets its
+budget. The clock tree's lane branch then read the lanes 1,125 to 1,437 ps
+later than the top's registers at SS, because the early views had come
+from L14's placed database, not its clocked one: ``make top-lane-views``
+had run a minute before L14's 4_cts.odb was written and took 3_place.odb,
+whose ideal clock gave the view's ``core_clk`` a pin capacitance of
+3,047 fF (the whole clock network) and a minimum clock-tree path of 0.
+T24 was stopped in its clock tree, the views were written again from L14's
+global-route database (5_1_grt.odb: ``core_clk`` 4.5 fF, clock-tree paths
+103 to 197 ps at SS), and the flow was run again from the floorplan as
+T25.
