@@ -35,7 +35,7 @@ whole `signoff run signoff/rdo.toml`, which gives SIGNOFF FAIL with
 setup 98.8 ps and hold 31.8 ps short, slew and port-skew misses and the
 open items below (runs/top_route.rst, T21 sign-off). The figures below come from the runs
 named in the last column, whose records are in runs/. The function figures
-were measured by CI at commit c479c8d.
+were measured by CI at commit 84ccece.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -63,7 +63,7 @@ Closed:
 
 - the specification (doc/spec.rst), the interface datasheet (doc/interface.rst) and the design review table (doc/design_review.rst);
 - the bit-exact reference model and the RTL of both levels, with LANES = 6 set from the first synthesis; the RTL is frozen at commit 36cb993 (spec section 11.4), with a lane outline of 190.512 x 128.79 um (24,536.0 um2) and a top outline of 601.56 x 300.78 um (180,937.2 um2), and six changes after the freeze, each with its reason from a run (spec section 11.4): the fifth, the handshake pops and pushes of the stream unit and the ingest and the ingest's output register (T21's global route, commit 0575cb3), and the sixth, a third reset stage of one register per core unit and lane plus two that gate the handshake ports, with the synchronizer clocked with the other registers (T21's sign-off and T23's placement, commits 6a97f80 and 3a43488); bench, coverage, mutants and the four-state reset simulation pass on both (runs/function.rst), and no routed layout has been built from them;
-- the lane bench and the top bench pass, with coverage and mutants at both levels (survivors argued in runs/function.rst), run by CI at commit c479c8d;
+- the lane bench and the top bench pass, with coverage and mutants at both levels (survivors argued in runs/function.rst), run by CI at commit 84ccece;
 - the project's four-state reset simulation passes at both levels;
 - the lane is signed off: L13 gives SIGNOFF PASS in a whole `signoff run signoff/rdo_lane.toml` at commit 16c3dab (27 checks passed, among them rtl, electrical, routing, drc, lvs, ir, slack, clocks, crossings, power, gatesim and equiv), and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) are written from that database, one corner a session;
 - the lane's own checks on L13's final database after the routed ECO: SLVT share (0.36%), pre-route against extracted slack (90.7%), stage margins and scan shift (2 of 2 chains, 9,957 scan flops) pass;
@@ -71,7 +71,7 @@ Closed:
 - the lane's routed ECO is a stage of its own on the router's database (5_2_drt.odb): it swaps the driver of a net with slew misses to a faster Vt of the same footprint, which keeps every wire, and splits the nets that still miss (runs/lane_route.rst, L13 Routed ECO);
 - the top's global route converges (no overflow after 4 extra passes): the router halved M7 over the lanes by its own transition-layer rule, which the global-route hook now undoes (runs/top_route.rst, Global route);
 - the top's clock tree gives the lanes a branch of their own and balances the gated branches, early leaves and lanes on global-route parasitics; at T21's global route hold is met (runs/top_route.rst, T17 to T19, T21);
-- CI passed at commit c479c8d, run in a fresh clone with an empty HOME (4 passed, 0 failed, 38 minutes): function checks of both levels on the present RTL and bench, the lane flow through placement with the present layer RC set-up, and the early sign-off of both levels.
+- CI passed at commit 84ccece, run in a fresh clone with an empty HOME (4 passed, 0 failed, 41 minutes beside two flow runs): function checks of both levels on the present RTL and bench (the sixth RTL change), the lane flow through placement with the present layer RC set-up, and the early sign-off of both levels.
 
 Open:
 
