@@ -624,7 +624,7 @@ dict for {corner offset} $offsets {
 # counts from the new mean arrival. Setup is repaired at SS, hold at SS and
 # FF with HOLD_SLACK_MARGIN.
 read_sdc $::env(RDO_SDC)
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
 # The chains hop between clock-gate branches, which the tree balances only
@@ -637,7 +637,10 @@ repair_timing_helper -max_buffer_percent 50
 global_route -start_incremental
 detailed_placement -max_displacement {1800 400}
 check_placement -verbose
-global_route -end_incremental
+# As in clock_parasitics: the routing stage routes every net again, so the
+# incremental route that follows the repair buffers may leave overflow
+# (GRT-0116 here after 88 minutes, run T25).
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
 # The flow's own report of this stage ran before this hook.
