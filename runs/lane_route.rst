@@ -763,3 +763,67 @@ were run as single commands:
    SLACK CORRELATION PASS: 90.7 % of the 1000 worst endpoints within 35 ps (at least 90 % of 1000 wanted)
    STAGE MARGINS PASS: largest drift over margin -11.5 ps (synthesis), table in /work/main/build/checks/stage_margins.csv
    SCAN SHIFT PASS: 2 of 2 chains shift exactly, 9957 scan flops
+
+L14
+===
+
+L14 is the lane flow of commit fdeac87 from an empty build (``make
+lane-views``, the build folder of the earlier sessions being lost), with
+the layer RC set-up of commit 747c979: the rules' R and C scaled by L13's
+segment sums. The lane's RTL and flow are otherwise L13's.
+
+==============  ==========================================  ===========
+stage           result                                      time
+==============  ==========================================  ===========
+synthesis       L13's netlist                               7 min
+placement       +46.1 ps, utilization 52.2%, 66,608 cells   19 min
+                (L13: +40.5 ps, 52.2%)
+clock tree      +35.9 ps, hold +9.4 ps, 1,206 hold          13 min
+                buffers, utilization 54.7%, SLVT 0.4%
+                (L13: +10.7 ps, +3.6 ps)
+global route    41 buffers on 21 nets for slew, 123 hold    16 min
+                buffers, +22.5 ps, no overflow, M2 51.1%
+                (L13: +5.8 ps, M2 51.1%)
+detailed route  23,197, 3,739, 2,584, 85, 16, 16, 11 and 0  3 h 29 min
+                violations (L13: 23,006, 3,497, 2,604,
+                117, 13, 2, 2 and 0); 25.1 GB peak
+==============  ==========================================  ===========
+
+The placement, clock-tree and global-route figures are the stage reports'
+(SS, estimated parasitics). The routed ECO read the router's database with
+extracted parasitics as follows:
+
+.. code-block:: text
+
+   [INFO FLW-0990] ECO round 1: worst setup 12.9 ps, worst hold 3.4 ps, 80 slew and 0 capacitance violations (extracted)
+   [INFO FLW-0981] ECO round 1 after the swaps: worst setup 12.9 ps, worst hold 3.4 ps, 74 slew and 0 capacitance violations (extracted parasitics, wires unchanged)
+   [INFO FLW-0987] ECO slew: u_ixfm/net4842, 60 of 107 loads behind BUFx10_ASAP7_75t_L at (146.3, 21.1)
+   [INFO FLW-0987] ECO slew: u_ixfm/net4860, 100 of 126 loads behind BUFx10_ASAP7_75t_L at (101.2, 66.7)
+   [ERROR DRT-1231] Pin u_ixfm/buffer\[493\]$_DFFE_PP_/SE does not have access point
+   [WARNING FLW-0993] ECO stopped: detailed route stopped with DRT-1231 on u_ixfm/buffer\[493\]$_DFFE_PP_/SE, u_ixfm/buffer\[839\]$_DFFE_PP_/SE; listed for the next run of the stage
+
+Setup and hold are met on the extracted router database, with more margin
+than L13 had. The slew misses are ten times L13's: two nets of the inverse
+transform with 107 and 126 loads, each driven by one buffer, whose far
+loads see the routed wire. The Vt swap cleared 6 of the 80 pins, and the
+split of the two nets stopped as on L13, with DRT-1231 on scan-enable pins
+of ``u_ixfm`` flops that the ECO had not touched. The stage's retries from
+the router's database with those pins' nets unrouted were running when
+this record was written.
+
+The layer RC check was run on the router's database (5_2_drt.odb, the
+wires of the final lane before the ECO's changes), since the final
+database had not been written:
+
+.. code-block:: text
+
+   layer   nets segments  length_um      R_setup        R_rcx   R_dev      C_setup        C_rcx   C_dev  method
+   M2     65584   258466    90207.5   2.9712e-02   2.9713e-02   -0.0%   1.6461e-01   1.6441e-01   +0.1%  segment sums
+   M3     64268   277998   139332.2   3.1287e-02   3.1287e-02   +0.0%   1.5119e-01   1.5129e-01   -0.1%  segment sums
+   M4     17008    63069   102947.4   1.8037e-02   1.8036e-02   +0.0%   1.8553e-01   1.8551e-01   +0.0%  segment sums
+   M5      4979    13507    50718.0   1.8993e-02   1.8993e-02   +0.0%   1.5458e-01   1.5898e-01   -2.8%  segment sums
+   M6      2054     3390    37112.4   1.1879e-02   1.1879e-02   +0.0%   1.7767e-01   1.7996e-01   -1.3%  segment sums
+   RC COMPARE PASS: rdo_lane layers M2 to M6, worst deviation 2.8 % (limit 5 %), 0 layers out
+
+This is the first lane built with the present set-up, and every layer is
+within 3% of OpenRCX, R within 0.1%.
