@@ -827,3 +827,17 @@ database had not been written:
 
 This is the first lane built with the present set-up, and every layer is
 within 3% of OpenRCX, R within 0.1%.
+
+The pre-route against extracted slack check, on the same database (its
+SDC that of global route, as in the ECO):
+
+.. code-block:: text
+
+   estimated minus extracted slack: min -14.8 ps, median 6.5 ps, max 74.3 ps
+   SLACK CORRELATION FAIL: 88.1 % of the 1000 worst endpoints within 35 ps (at least 90 % of 1000 wanted)
+
+It fails by 19 endpoints (L13: 90.1% before its ECO, 90.7% after). With
+the set-up's R no longer scaled up, the global-route estimate of the lane
+is closer on R and C alike, so the spread that remains is of the
+estimate's wire shapes, not of the layer figures; which paths make up the
+tail has not been read.
