@@ -23,7 +23,9 @@ scripts/layout_png.py made both pictures.
 
 ## Targets and results
 
-The block is **not signed off**: the lane is, the top is not. The lane's
+The block is **not signed off**. The lane was signed off as run L13, whose
+database is lost; the lane built with the present flow (L14) is routed but
+has no sign-off run yet, and the top is not signed off. The lane's
 run L13 (the lane flow of commit 8ac6cff from an empty build, with the
 routed ECO of commit 32344ab, whose Vt swap of one driver cleared the last
 7 slew pins without routing) gave **SIGNOFF PASS** in a whole `signoff run
@@ -39,7 +41,7 @@ were measured by CI at commit 84ccece.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +2.0 ps at sign-off (L13); +40.5 ps placed, +10.7 ps after the clock tree, +5.8 ps at global route (L13); top -98.8 ps at sign-off, worst from the reset synchronizer's fanout (T21; -55.2 ps at global route) | L13, T21 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +12.9 ps extracted on the routed L14 before its ECO, +2.0 ps at sign-off (L13); +40.5 ps placed, +10.7 ps after the clock tree, +5.8 ps at global route (L13); top -98.8 ps at sign-off, worst from the reset synchronizer's fanout (T21; -55.2 ps at global route) | L13, T21 |
 | hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +6.0 ps at sign-off (L13); top -22.1 ps at SS and -31.8 ps at FF at sign-off (T21; +4.6 ps at global route) | L13, T21 |
 | clock tree | reported | lane latency 270 ps, skew 54.3 ps (L13); top, on global-route parasitics: lanes within 13 ps of the top registers' mean at SS and 36 ps at FF, free-tree leaves up to 101 ps after their median (T21) | L13, T21 |
 | throughput | one CU per 800 cycles | 460 cycles per CU | top bench workload |
@@ -50,8 +52,8 @@ were measured by CI at commit 84ccece.
 | top outline and channels | 2:1, channels 12 um at most | 601.6 x 300.8 um, channels under 12 um | T9 |
 | static IR drop | lane 0.5%, top 1.5% | lane 0.37% (L13); top 1.46% VSS, an early estimate | L13, I2 |
 | dynamic power | reported | lane 56.1 mW in the sign-off workload, 28.5 mW of it in the SRAMs (L13) | L13 |
-| layer RC against OpenRCX | within 5% per layer | read by wire segment, L13 built with the earlier set-up: R 24 to 49% high on M3 to M6, C within 3.5% after M5's recalibration; the present set-up is scaled on L13 itself, so no lane built with it has been measured | L13 |
-| pre-route against extracted slack | 35 ps on 90% of 1,000 endpoints | 90.7% (L13 after its ECO; L11 94.3%) | L13 |
+| layer RC against OpenRCX | within 5% per layer | every layer M2 to M6 within 2.8%, R within 0.1%, on L14's routed database (the first lane built with the present set-up), read before its routed ECO | L14 |
+| pre-route against extracted slack | 35 ps on 90% of 1,000 endpoints | 88.1% on L14's routed database before its ECO (fails); L13 90.7% after its ECO | L14, L13 |
 | stage margins | drift within each margin | within every margin (L13) | L13 |
 | routing and DRC | no violation | lane 0 router and 0 DRC violations (L13); top 0 router violations, drc passes on 379 of 1,891 windows (T21) | L13, T21 |
 | size | about 209,000 cells, 32 SRAMs | 428,724 cells, 24 SRAMs (six lanes) | L1 |
@@ -78,7 +80,8 @@ Open:
 - The top (T21, SIGNOFF FAIL): setup -98.8 ps at the reset synchronizer's fanout and -43.9 ps at `ec_valid`, hold -31.8 ps at FF, 286 slew pins on the dispatch's per-lane stage registers, and the synchronizer's port skew of 96 ps against 45.5 ps, which followed from clocking it 130 ps early. The sixth RTL change answers the reset items, and the top now repairs slew and capacitance 20% inside the limits, as the lane does; neither has been routed. The routed ECO stopped on an escaped pin name before its buffering (fixed, not run again). Gate-level runs failed in the bench, which judged the output streams before the first reset (bench fixed, not run on a netlist). The cfg_clk/core_clk relation, the constant AXI responses and the unread slots of `mc_data` (64 of the 86 unread inputs that T21's sign-off named; the other 22 were not read off before T21's build was lost) are written into the configuration, not yet run. Flat timing fails (func SS -103.9 ps, FF hold -44.5 ps). The fault that the scan check gave on the top's chain from scan_in[12] is the tracer's reading of a lane's functional input as a chain step (tracer fixed and tested on a small netlist, not run on a top netlist). Leaves of the free tree end up to 101 ps after the median, and cfg_clk stays 75 ps (SS) before core_clk at the crossings against 30 ps, and its clock-pin slew was 165 ps at TT (runs/top_route.rst, T21).
 - The build of the earlier sessions was lost, so the signed-off lane L13 and T21's databases are gone; the lane is being built again (L14) and the top runs on early views of it (T23, T24). T22 stopped in its clock tree with GRT-0116 in an incremental route; the hook now allows congestion there. The top's detailed route took 3 h 41 min at 8 threads.
 - The routed ECO's split path does not converge on L13: its detailed route stops with DRT-1231 on untouched scan-enable pins, and with those nets unrouted it kept some 750 violations in its second iteration. L13 did not need it, since the Vt swap cleared the slew misses (runs/lane_route.rst, L13 Routed ECO). The flow has no fanout cap that would keep such 100-load nets from forming.
-- The layer RC check now reads every layer by wire segment; the set-up changed with it (rules' R, C scaled on L13), so the lane must be built again before the check means anything, and its slack correlation and stage margins with it.
+- L14, the lane built again with the present layer RC set-up, routed without violations (3 h 29 min) and reads setup +12.9 ps and hold +3.4 ps extracted, but with 80 slew pins on two nets of the inverse transform (107 and 126 loads). Its routed ECO split those nets and stopped with DRT-1231 on untouched scan-enable pins, as on L13, so L14 has no final database, views or sign-off run. Its layer RC check passes (2.8%) and its slack correlation fails (88.1%), both read on the router's database. A cap on fanout before routing, or a Vt and size swap strong enough for such nets, is the next lane change.
+- The top's clock tree leaves its late leaves up to 85 ps after their median (T25), which left -76.7 ps setup and -25.7 ps hold after its repair; T25 then stopped with GRT-0116 in the hook's last incremental route (now allowed, not run).
 - `make checks-lane` was run as its single commands, not through make.
 - The lane's detailed route takes 3 h 10 min at 8 threads, so `make signoff` from an empty build/ does not fit one working session and has not been run to its end.
 - The lane is 2.8 times the requirements' estimate of 24,000 cells, so the block holds 24 SRAMs instead of 32.
