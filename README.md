@@ -67,7 +67,7 @@ Closed:
 - the bit-exact reference model and the RTL of both levels, with LANES = 6 set from the first synthesis; the RTL is frozen at commit 36cb993 (spec section 11.4), with a lane outline of 190.512 x 128.79 um (24,536.0 um2) and a top outline of 601.56 x 300.78 um (180,937.2 um2), and six changes after the freeze, each with its reason from a run (spec section 11.4): the fifth, the handshake pops and pushes of the stream unit and the ingest and the ingest's output register (T21's global route, commit 0575cb3), and the sixth, a third reset stage of one register per core unit and lane plus two that gate the handshake ports, with the synchronizer clocked with the other registers (T21's sign-off and T23's placement, commits 6a97f80 and 3a43488); bench, coverage, mutants and the four-state reset simulation pass on both (runs/function.rst), and no routed layout has been built from them;
 - the lane bench and the top bench pass, with coverage and mutants at both levels (survivors argued in runs/function.rst), run by CI at commit 84ccece;
 - the project's four-state reset simulation passes at both levels;
-- the lane is signed off: L13 gives SIGNOFF PASS in a whole `signoff run signoff/rdo_lane.toml` at commit 16c3dab (27 checks passed, among them rtl, electrical, routing, drc, lvs, ir, slack, clocks, crossings, power, gatesim and equiv), and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) are written from that database, one corner a session;
+- the lane was signed off as run L13, with the layer RC set-up of its day: L13 gave SIGNOFF PASS in a whole `signoff run signoff/rdo_lane.toml` at commit 16c3dab (27 checks passed, among them rtl, electrical, routing, drc, lvs, ir, slack, clocks, crossings, power, gatesim and equiv), and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) were written from that database, one corner a session; that database and its views were lost with the build folder, and the lane of the present flow (L14) has no sign-off run yet;
 - the lane's own checks on L13's final database after the routed ECO: SLVT share (0.36%), pre-route against extracted slack (90.7%), stage margins and scan shift (2 of 2 chains, 9,957 scan flops) pass;
 - the lane's rtl check passes on L13's netlist, with the packed register arrays;
 - the lane's routed ECO is a stage of its own on the router's database (5_2_drt.odb): it swaps the driver of a net with slew misses to a faster Vt of the same footprint, which keeps every wire, and splits the nets that still miss (runs/lane_route.rst, L13 Routed ECO);
