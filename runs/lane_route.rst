@@ -841,3 +841,12 @@ the set-up's R no longer scaled up, the global-route estimate of the lane
 is closer on R and C alike, so the spread that remains is of the
 estimate's wire shapes, not of the layer figures; which paths make up the
 tail has not been read.
+
+L14's routed ECO was stopped in its second try, 10% into the first
+iteration of its detailed route after 7 minutes (the pace of L13's
+tries), so that the session could end with no run going. Two clock-tree
+processes of the stopped top runs T23 and T24 had kept running after
+their make was stopped (4 threads each) until then, so L14's detailed
+route and T25 shared the machine with them and with CI: the times of
+those stages are longer than on a free machine, and their results are
+not affected, each run having its thread count fixed.
