@@ -79,9 +79,27 @@ set ::rdo_die_height $height
 # buses from west to east as mc, ff, lf, ec. Each bus takes a share of the
 # edge above the lane columns in proportion to its pin count, so the MC
 # slots run west to east in the order of the lane columns.
+# A bus's handshake and marks stand in the middle of its data bits, nearest
+# the unit's port registers: at the east end of the ec bus, ec_ready's pin
+# was 118 um east of the centre of ec_port_q and its wire took 95.2 ps of
+# the path into ec_port_q at SS (run T25, placement: -20.6 ps).
+proc middle_controls {names data_base} {
+    set data {}
+    set controls {}
+    foreach name $names {
+        if {[regexp {^(.*)\[\d+\]$} $name -> base] && $base eq $data_base} {
+            lappend data $name
+        } else {
+            lappend controls $name
+        }
+    }
+    set half [expr {[llength $data] / 2}]
+    return [concat [lrange $data 0 [expr {$half - 1}]] $controls [lrange $data $half end]]
+}
+
 set buses {}
 foreach prefix {mc ff lf ec} {
-    lappend buses $prefix [interface_ports ${prefix}_* ${prefix}_data]
+    lappend buses $prefix [middle_controls [interface_ports ${prefix}_* ${prefix}_data] ${prefix}_data]
 }
 set north_count 0
 foreach {prefix names} $buses {
