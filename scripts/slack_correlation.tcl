@@ -105,6 +105,7 @@ if {[catch {
     set within 0
     set missing 0
     set differences {}
+    set outliers {}
     foreach {pin slack} $worst {
         if {![dict exists $estimated $pin]} {
             incr missing
@@ -112,6 +113,7 @@ if {[catch {
         }
         set difference [expr {[dict get $estimated $pin] - $slack}]
         lappend differences $difference
+        lappend outliers [list $difference $pin $slack]
         if {abs($difference) <= $window_ps} {
             incr within
         }
@@ -123,6 +125,11 @@ if {[catch {
             [lindex $sorted 0] [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end]]
     }
     puts "endpoints without an estimated slack: $missing"
+    # The endpoints furthest off, to read which paths make up the tail
+    foreach entry [lrange [lsort -real -decreasing -index 0 [lmap entry $outliers {list [expr {abs([lindex $entry 0])}] {*}$entry}]] 0 19] {
+        lassign $entry - difference pin slack
+        puts [format "  off by %+.1f ps (extracted %.1f ps): %s" $difference $slack $pin]
+    }
 } message]} {
     puts "SLACK CORRELATION FAIL: cannot check: $message"
     exit 1
