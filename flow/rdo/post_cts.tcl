@@ -266,20 +266,15 @@ if {$free_root ne "NULL"} {
 }
 
 # ==========================================================================
-# Late leaves
+# Leaves
 # ==========================================================================
 
-# A delay buffer only makes a leaf later, so leaves late against the
-# median stayed late: after the early leaves were delayed, T25's leaves
-# spread from 559.8 to 675.5 ps at SS around a median of 590.6 ps, and
-# its repair left setup and hold misses on registers of the late and the
-# early leaves. A leaf buffer whose registers end more than the limit
-# after the median is moved one level up its tree: its input leaves the
-# buffer that drives it and joins that buffer's input net, which takes
-# the buffer's delay and its net's wire off the leaf. A leaf still late
-# moves up again, at most three times; a leaf driven by anything but a
-# buffer (the port, a clock gate) stays. Any leaf then early is delayed
-# by the step below.
+# Leaf buffers of the register tree and their registers. Late leaves are
+# not moved: moving each leaf whose registers ended over 15 ps after the
+# median one level up its tree (run T26) put several leaves on one upper
+# net at once, whose driver then slowed every leaf below it, so the latest
+# leaf went from 732.7 to 988.2 ps at SS in two passes; the third pass's
+# estimate stopped with EST-0104.
 proc clock_leaves {block} {
     set leaves [dict create]
     foreach inst [$block getInsts] {
@@ -290,51 +285,6 @@ proc clock_leaves {block} {
         }
     }
     return $leaves
-}
-
-proc hoist_leaf {block name} {
-    set leaf [$block findInst $name]
-    set input [$leaf findITerm A]
-    set net [$input getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        return 0
-    }
-    set parent [$driver getInst]
-    if {![regexp {^BUF} [[$parent getMaster] getName]]} {
-        return 0
-    }
-    set upper [[$parent findITerm A] getNet]
-    if {$upper eq "NULL"} {
-        return 0
-    }
-    $input disconnect
-    $input connect $upper
-    utl::info FLW 1149 "late leaf $name moved from [$net getName] to [$upper getName], ahead of [$parent getName]"
-    return 1
-}
-
-if {$free_root ne "NULL"} {
-    set leaves [clock_leaves $block]
-    set hoisted 0
-    for {set pass 1} {$pass <= 3} {incr pass} {
-        set means [branch_means $leaves slow]
-        set sorted [lsort -real [dict values $means]]
-        set median [lindex $sorted [expr {[llength $sorted] / 2}]]
-        set moved 0
-        dict for {name mean} $means {
-            if {$mean - $median > $balance_limit_ps} {
-                incr moved [hoist_leaf $block $name]
-            }
-        }
-        utl::info FLW 1150 [format "late leaves, pass %d: %d leaves moved up, leaves %.1f to %.1f ps at SS, median %.1f ps" \
-            $pass $moved [tcl::mathfunc::min {*}$sorted] [tcl::mathfunc::max {*}$sorted] $median]
-        incr hoisted $moved
-        if {$moved == 0} {
-            break
-        }
-        clock_parasitics
-    }
 }
 
 # ==========================================================================
