@@ -850,3 +850,85 @@ their make was stopped (4 threads each) until then, so L14's detailed
 route and T25 shared the machine with them and with CI: the times of
 those stages are longer than on a free machine, and their results are
 not affected, each run having its thread count fixed.
+
+L14 routed ECO, second try, and sign-off
+----------------------------------------
+
+The stage's second try was run again from the router's database at
+commit db32fee, with the two scan-enable pins of the first try listed, as
+``make lane-eco`` runs its tries (the loop's commands were run by hand
+from the second try on, since the first had already run). Its repairs were
+the first try's; the nets of the listed pins lost their wires with the
+ECO's own:
+
+.. code-block:: text
+
+   [INFO FLW-0983] ECO round 1: 2 nets of pins without access point in earlier runs are routed again too
+   [INFO FLW-0991] ECO round 1: 11 nets to route again
+   [INFO FLW-0990] ECO round 2: worst setup 12.9 ps, worst hold 3.1 ps, 0 slew and 0 capacitance violations (extracted)
+
+Its detailed route went through the point where the first try had stopped
+and ended with 952, 712, 711, 3, 2, 2 and 0 violations; the try took
+2 h 23 min at 8 threads (the clock tree of T26 and T27 ran beside it at 4).
+This is the first lane whose ECO split a net and routed it again. Fill,
+the final report, the GDS and the views (one corner a session) followed,
+then a whole ``signoff run signoff/rdo_lane.toml -j 8 --record`` at
+commit 627146a (28 min):
+
+.. code-block:: text
+
+   SIGNOFF PASS rdo_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=========================  ===============================================
+figure (sign-off, L14)     value
+=========================  ===============================================
+setup, func                +12.9 ps at SS, +90.5 ps at TT, +121.6 ps at FF
+hold, func                 +11.6 ps at SS, +7.7 ps at TT, +2.9 ps at FF
+clock                      latency 272.8 ps, skew 64.6 ps, port skew
+                           16.9 ps
+IR drop                    0.28% (1.99 mV)
+power                      56.0 mW, 28.5 mW of it in the SRAMs
+placed cells               69,637, utilization 61.4% of the core
+wire                       412,763 um, 0 router and 0 DRC violations
+=========================  ===============================================
+
+``make checks-lane`` on the final database (6_final.odb), through make:
+
+.. code-block:: text
+
+   VT SHARE PASS: rdo_lane SLVT 0.36 % of 69637 cells (limit 28 %), LVT 97.43 %, RVT 2.22 %
+   RC COMPARE PASS: rdo_lane layers M2 to M6, worst deviation 2.4 % (limit 5 %), 0 layers out
+   SLACK CORRELATION PASS: 92.4 % of the 1000 worst endpoints within 35 ps (at least 90 % of 1000 wanted)
+   STAGE MARGINS PASS: largest drift over margin -7.0 ps (clock_tree), table in /work/main/build/checks/stage_margins.csv
+
+Slack correlation fails on the router's database (88.1%) and passes on
+the final one (92.4%); the ECO's changes were the two swapped drivers and
+the two split nets of ``u_ixfm``, and why the share rose has not been
+read. The check now lists the endpoints furthest off. On the final
+database the estimate ran -14.8 to +62.3 ps from the extracted slack
+(median +6.8 ps), and the twenty furthest were all optimistic, in the
+forward transform's ``buffer`` and ``col_e``/``col_o`` registers
+(+44 to +62 ps, extracted slack 48 to 152 ps) and the reconstruction's
+``head`` registers (+44 to +56 ps, extracted 13 to 36 ps), for example:
+
+.. code-block:: text
+
+   off by +62.3 ps (extracted 148.1 ps): u_fxfm/buffer[718]$_DFFE_PP_/D
+   off by +56.3 ps (extracted 18.3 ps): u_recon/head[3]$_DFF_P_/D
+   off by +47.8 ps (extracted 12.9 ps): u_recon/head[44]$_DFF_P_/D
+
+The paths behind them have not been read.
+
+The stage margins, drift from each stage's slack to the extracted
++12.9 ps:
+
+.. code-block:: text
+
+   stage,worst_setup_slack_ps,extracted_slack_ps,drift_ps,setup_margin_ps,verdict
+   synthesis,70.5,12.9,57.6,80.0,ok
+   placement,37.9,12.9,25.0,50.0,ok
+   clock_tree,35.9,12.9,23.0,30.0,ok
+   global_route,22.5,12.9,9.6,20.0,ok
+
+doc/img/rdo_lane_route.png is now L14's final layout (6_final.def,
+scripts/layout_png.py).
