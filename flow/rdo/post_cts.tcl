@@ -180,7 +180,12 @@ if {[info exists ::rdo_lane_clock_pins]} {
     # (EST-0104 otherwise).
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    repair_clock_nets
+    # Every clock net, the tree builder's too, gets repeaters at 100 um
+    # rather than the default 180 um: in T27 the latest leaves of the
+    # register tree hung on a 165 um net and a 111 um net (wire4214 and
+    # clkbuf_leaf_87 took 86.9 and 119.4 ps at FF), and the registers there
+    # missed hold by 39.6 ps after the repair.
+    repair_clock_nets -max_wire_length 100
     estimate_parasitics -placement
 }
 
@@ -426,6 +431,41 @@ if {[info exists ::rdo_lane_clock_pins]} {
             $pin [dict get $values slow] [dict get $values fast]]
     }
     utl::info FLW 1137 "lane branch: $root_buffers buffers before the register tree, $lane_buffers before the lanes"
+}
+
+# ==========================================================================
+# Port registers
+# ==========================================================================
+
+# The port budgets count from the register nearest the mean clock arrival
+# (the SDC's reference pin). The output registers of a stream sit behind a
+# clock gate of their own, whose branch the gate balance may leave early:
+# in T27, ec_port_q was clocked 87 ps before the reference at global route
+# (625 against 712 ps at SS), which took that much from the path from
+# ec_ready (-51.6 ps after the repair). Each port gate's branch is delayed
+# until its registers end no earlier than the mean of the top's registers
+# at SS; the registers' outputs go straight to ports, whose budget
+# starts from the same reference.
+if {[info exists register_pins] && [info exists step]} {
+    sta::worst_slack_cmd max
+    set register_mean [mean_clock_arrival_ps $register_pins slow]
+    set port_buffers 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^ICG} [[$inst getMaster] getName]] || ![string match *_port_gate/* $name]} continue
+        set pins [clock_sinks [[$inst getFirstOutput] getNet]]
+        if {[llength $pins] == 0} continue
+        set mean [mean_clock_arrival_ps $pins slow]
+        set count [expr {int(ceil(($register_mean - $mean) / [dict get $step slow]))}]
+        utl::info FLW 1151 [format "port gate %s: registers %.1f ps, mean of the top's registers %.1f ps at SS, %d buffers" \
+            $name $mean $register_mean [expr {max($count, 0)}]]
+        if {$count <= 0} continue
+        add_delay_chain $delay_buffer $name CLK $count port_balance_$port_buffers
+        incr port_buffers $count
+    }
+    if {$port_buffers > 0} {
+        clock_parasitics
+    }
 }
 
 # ==========================================================================
