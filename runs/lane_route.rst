@@ -900,6 +900,11 @@ wire                       412,763 um, 0 router and 0 DRC violations
    RC COMPARE PASS: rdo_lane layers M2 to M6, worst deviation 2.4 % (limit 5 %), 0 layers out
    SLACK CORRELATION PASS: 92.4 % of the 1000 worst endpoints within 35 ps (at least 90 % of 1000 wanted)
    STAGE MARGINS PASS: largest drift over margin -7.0 ps (clock_tree), table in /work/main/build/checks/stage_margins.csv
+   SCAN SHIFT PASS: 2 of 2 chains shift exactly, 9957 scan flops
+   XPROP PASS: rdo_lane: 0 control bits unknown in 216 cycles
+   XPROP PASS: rdo: 0 control bits unknown in 231 cycles (LANES 6)
+
+The target ended with exit code 0.
 
 Slack correlation fails on the router's database (88.1%) and passes on
 the final one (92.4%); the ECO's changes were the two swapped drivers and
