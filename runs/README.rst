@@ -27,7 +27,7 @@ L10  lane   detailed route  +0.5    \-      +10.0   0         20,794  \-      la
 L11  lane   detailed route  +2.3    \-      +3.7    0         0       10,368  lane_route.rst
 L12  lane   clock tree      +4.6    0       \-      \-        \-      10,442  lane_route.rst
 L13  lane   GDS             +2.0    0       +6.0    0         0       10,354  lane_route.rst
-L14  lane   detailed route  +12.9   \-      +3.4    0         0       \-      lane_route.rst
+L14  lane   GDS             +12.9   0       +2.9    0         0       10,326  lane_route.rst
 T1   top    placement       \-      \-      +0.4    53.9%     \-      14,080  top_place.rst
 T2   top    global route    -390.4  -21900  0       0         \-      4,657   top_place.rst
 T3   top    clock tree      -173.2  -3130   -0.4    \-        \-      5,848   top_place.rst
@@ -53,6 +53,7 @@ T22  top    clock tree      \-      \-      \-      \-        \-      \-      to
 T23  top    placement       -32.1   \-      \-      \-        \-      \-      top_route.rst
 T24  top    clock tree      -13.9   -33     \-      \-        \-      \-      top_route.rst
 T25  top    clock tree      -76.7   -97,373 -25.7   \-        \-      \-      top_route.rst
+T26  top    clock tree      +21.8   0       -0.1    \-        \-      \-      top_route.rst
 I1   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 I2   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 ===  =====  ==============  ======  ======  ======  ========  ======  ======  ==============
@@ -88,8 +89,10 @@ The function checks of both levels (benches, coverage and mutants) are
 recorded in function.rst.
 
 L14 is the lane from an empty build with the layer RC set-up of commit
-747c979; its WNS and hold are the routed ECO's reading of the router's
-database with extracted parasitics, before the ECO's changes. T22 and T25
+747c979; its WNS, hold, DRC count and area are those of its sign-off run
+after the routed ECO, which gave SIGNOFF PASS (runs/lane_route.rst, L14).
+T26's figures are those of its placed database (ideal clocks); its clock
+tree stopped (EST-0104) in a step that has since been taken out. T22 and T25
 stopped in the clock tree with GRT-0116, T25's figures being those of its
 repair; T24's WNS and TNS are those of its placed database (it was stopped
 in the clock tree on wrong lane views), and T23's too.
