@@ -39,7 +39,7 @@ The block is **not signed off**: the lane is, the top is not.
 
 The figures below come from the runs named in the last column, whose
 records are in runs/. The function figures were measured by CI at commit
-84ccece.
+24a7964.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -67,13 +67,13 @@ Closed:
 
 - the specification (doc/spec.rst), the interface datasheet (doc/interface.rst) and the design review table (doc/design_review.rst);
 - the bit-exact reference model and the RTL of both levels, with LANES = 6 set from the first synthesis; the RTL is frozen at commit 36cb993 (spec section 11.4), with a lane outline of 190.512 x 128.79 um (24,536.0 um2) and a top outline of 601.56 x 300.78 um (180,937.2 um2), and six changes after the freeze, each with its reason from a run (spec section 11.4): the fifth, the handshake pops and pushes of the stream unit and the ingest and the ingest's output register (T21's global route, commit 0575cb3), and the sixth, a third reset stage of one register per core unit and lane plus two that gate the handshake ports, with the synchronizer clocked with the other registers (T21's sign-off and T23's placement, commits 6a97f80 and 3a43488); bench, coverage, mutants and the four-state reset simulation pass on both (runs/function.rst), and no routed top has been built from them;
-- the lane bench and the top bench pass, with coverage and mutants at both levels (survivors argued in runs/function.rst), run by CI at commit 84ccece;
+- the lane bench and the top bench pass, with coverage and mutants at both levels (survivors argued in runs/function.rst), run by CI at commit 24a7964;
 - the lane, signed off as run L14 (SIGNOFF PASS, 27 checks, among them rtl, electrical, routing, drc, lvs, ir, slack, clocks, crossings, power, gatesim and equiv), with its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) written from that database, one corner a session;
 - the lane's own checks on L14's final database, run by `make checks-lane`: SLVT share (0.36%), layer RC (2.4%), pre-route against extracted slack (92.4%), stage margins, scan shift (2 of 2 chains, 9,957 scan flops) and the four-state reset simulation at both levels;
 - the lane's routed ECO as a stage of its own on the router's database: on L14 it swapped two drivers to SLVT, split the two 107- and 126-load nets that still missed the slew limit, and, after a first try stopped with DRT-1231 on two untouched scan-enable pins, routed them with those pins' nets in its second try without a violation (runs/lane_route.rst, L14);
 - the top's placement meets setup at SS with the handshake and mark pins in the middle of each bus (T26: +21.8 ps; T25 missed by 20.6 ps with `ec_ready` at the bus's east end);
 - the top's clock tree balances cfg_clk to core_clk at the crossing registers within 30 ps at SS and FF (T27: -24.2 and +23.4 ps), and the lanes to the top's registers within 12 ps at SS;
-- CI passed at commit 84ccece, run in a fresh clone with an empty HOME (4 passed, 0 failed, 41 minutes).
+- CI passed at commit 24a7964, run in a fresh clone with an empty HOME (4 passed, 0 failed, 33 minutes, beside a top clock-tree run and the top's global route): function checks of both levels, the lane flow through placement and the early sign-off of both levels. Later commits change the top's clock-tree hook, which CI does not run, records, the README and signoff/pending.
 
 Open:
 
