@@ -77,8 +77,8 @@ Closed:
 
 Open:
 
-- The top is not signed off. On early views of L14, T27 ended its global route with setup -51.6 ps at `ec_port_q` (237 endpoints) and, after its clock tree, hold -39.6 ps at `u_decide/level1_cost_q`: the port registers' clock gate ran 87 ps before the port budgets' reference, and the registers with the hold miss hang on the register tree's latest leaves, 17 to 19 buffers below the west port on 111 to 165 um nets (runs/top_route.rst, T27). The hook now delays port gates to the registers' mean and gives every clock net repeaters at 100 um; T28 ran those from synthesis on L14's final views through its clock tree (setup -28.0 ps at `ec_port_q`, hold -28.5 ps at `level1_cost_q` after its repair): the branches are narrower, the leaves still end 90 ps after their median, and the port step added nothing, since it measured against the hook's register mean, which lay 44 ps before the SDC's reference in T27 (runs/top_route.rst, T28).
-- T21's sign-off items (runs/top_route.rst, T21 sign-off) stay open until the top is routed again: slew pins on the dispatch's per-lane stage registers (the top now repairs 20% inside the limits), the reset synchronizer's port skew (answered by the sixth RTL change, not routed), gate-level runs (bench fixed, not run on a netlist), the cfg_clk/core_clk relation, the constant AXI responses and the unread `mc_data` slots (written into the configuration, not run; 22 of T21's 86 unread inputs are not known), flat timing, the top's scan chain from scan_in[12] (tracer fixed, not run on a top netlist) and cfg_clk's clock-pin slew of 165 ps at TT.
+- The top is not signed off. On early views of L14, T27 ended its global route with setup -51.6 ps at `ec_port_q` (237 endpoints) and, after its clock tree, hold -39.6 ps at `u_decide/level1_cost_q`: the port registers' clock gate ran 87 ps before the port budgets' reference, and the registers with the hold miss hang on the register tree's latest leaves, 17 to 19 buffers below the west port on 111 to 165 um nets (runs/top_route.rst, T27). The hook now delays port gates to the registers' mean and gives every clock net repeaters at 100 um; T28 ran those from synthesis on L14's final views through its clock tree (setup -28.0 ps at `ec_port_q`, hold -28.5 ps at `level1_cost_q` after its repair): the branches are narrower, the leaves still end 90 ps after their median, and the port step added nothing, since it measured against the hook's register mean, which lay 44 ps before the SDC's reference in T27 (runs/top_route.rst, T28). T28's global route was stopped in its hold repair at the session's end.
+- T21's sign-off items (runs/top_route.rst, T21 sign-off) stay open until the top is routed again: slew pins on the dispatch's per-lane stage registers (the top now repairs 20% inside the limits), the reset synchronizer's port skew (answered by the sixth RTL change, not routed), gate-level runs (bench fixed, not run on a netlist), the cfg_clk/core_clk relation, the constant AXI responses and the unread `mc_data` slots (written into the configuration, not run; 22 of T21's 86 unread inputs are not known), flat timing, the scan shift of a final top (on T27's global-route netlist all 15 chains shift, scan_in[12]'s included) and cfg_clk's clock-pin slew of 165 ps at TT.
 - The top's detailed route took 3 h 41 min at 8 threads (T21), and the lane's 3 h 29 min (L14), so `make signoff` from an empty build/ does not fit one working session and has not been run to its end. The lane's routed ECO took 2 h 23 min for its second try, most of it in the detailed route's first iteration over the whole lane.
 - The lane flow has no fanout cap, so nets of 100 loads and more reach routing and need the routed ECO's split.
 - The lane is 2.8 times the requirements' estimate of 24,000 cells, so the block holds 24 SRAMs instead of 32.
