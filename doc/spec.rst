@@ -691,8 +691,13 @@ across the die to ``u_decide`` (-98.8 ps) and whose clock check found the
 synchronizer, clocked 130 ps early for that path, 96.2 ps off its port
 registers' mean (limit 45.5 ps): the core reset reaches each unit through
 a third-stage register of its own (section 8), which moves the core
-domain's reset by one cycle and changes no transfer. At the freeze the
-outlines are:
+domain's reset by one cycle and changes no transfer. A seventh followed
+from run T27's global route, whose worst setup paths ran from ``ec_ready``
+into the entropy coder's port register (-86.8 ps, 98 endpoints) through the
+three gates of the pop ahead of its fanout. The port register now loads on
+``!ec_valid_q || ec_ready``. Its clock gate runs only while the FIFO holds
+a beat, and there this condition equals the pop, so no port changes in any
+cycle. At the freeze the outlines are:
 
 =====  ====================  ============  ==========================================
 level  outline (um)          area (um2)    basis

@@ -473,17 +473,24 @@ module rdo_stream #(
   );
 
   logic [97:0] ec_head;
+  logic        ec_load;
 
   assign ec_head = ec_entry[ec_read_q];
+
+  // The gate runs only while the FIFO holds a beat, so that behind it the
+  // pop reduces to the load below, which leaves ec_nonempty_q out of the
+  // port register's enable. Run T27 missed setup by 86.8 ps from ec_ready
+  // into ec_port_q through the pop's three gates ahead of its fanout.
+  assign ec_load = !ec_valid_q || ec_ready;
 
   // The marks are reset so that no control output is unknown after reset
   always_ff @(posedge ec_port_clk) begin
     if (!rst_n) begin
       ec_port_q[97:96] <= 2'b00;
-    end else if (ec_pop) begin
+    end else if (ec_load) begin
       ec_port_q[97:96] <= ec_head[97:96];
     end
-    if (ec_pop || !rst_n) begin
+    if (ec_load || !rst_n) begin
       ec_port_q[95:0] <= ec_head[95:0];
     end
   end

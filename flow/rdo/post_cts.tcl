@@ -209,6 +209,83 @@ if {$free_root ne "NULL"} {
             }
         }
     }
+    # Step of one buffer at each corner, measured on the free tree
+    set before [dict create slow [mean_clock_arrival_ps [dict get $branches free] slow] \
+        fast [mean_clock_arrival_ps [dict get $branches free] fast]]
+    add_delay_chain $delay_buffer clkbuf_regs_0_core_clk A 1 free_balance_probe
+    clock_parasitics
+    foreach corner {slow fast} {
+        dict set step $corner [expr {[mean_clock_arrival_ps [dict get $branches free] $corner] - [dict get $before $corner]}]
+        if {[dict get $step $corner] <= 1.0} {
+            utl::error FLW 1143 [format "a delay buffer moved the free registers by %.1f ps (%s)" [dict get $step $corner] $corner]
+        }
+    }
+    utl::info FLW 1144 [format "one %s adds %.1f ps at SS and %.1f ps at FF" $delay_buffer \
+        [dict get $step slow] [dict get $step fast]]
+}
+
+# ==========================================================================
+# Leaves
+# ==========================================================================
+
+# Leaf buffers of the register tree and their registers. Late leaves are
+# not moved: moving each leaf whose registers ended over 15 ps after the
+# median one level up its tree (run T26) put several leaves on one upper
+# net at once, whose driver then slowed every leaf below it, so the latest
+# leaf went from 732.7 to 988.2 ps at SS in two passes; the third pass's
+# estimate stopped with EST-0104.
+proc clock_leaves {block} {
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} continue
+        set pins [clock_sinks [[$inst getFirstOutput] getNet]]
+        if {[llength $pins] > 0} {
+            dict set leaves [$inst getName] $pins
+        }
+    }
+    return $leaves
+}
+
+# ==========================================================================
+# Early leaves
+# ==========================================================================
+
+# Leaves far from the band's middle end early (run T18: 473 ps at u_decide's
+# station context against a median of 602 ps at SS), and the clock reaches
+# the band's east half 17 to 19 buffers below the west port. Delayed only
+# to the median, the leaves still spread over 111 ps (run T28: 599.7 to
+# 710.6 ps), and hold at the registers of the latest leaves (level2_cost_q
+# from level1_cost_q) stayed 28.5 ps short after the repair (RSZ-0064).
+# Each leaf whose registers end more than the limit before the latest leaf
+# is therefore delayed towards the latest, by the step of one buffer. The
+# gated branches are balanced after this step, against the delayed leaves.
+if {$free_root ne "NULL"} {
+    set leaves [clock_leaves $block]
+    set means [branch_means $leaves slow]
+    set sorted [lsort -real [dict values $means]]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    set latest [lindex $sorted end]
+    set leaf_buffers 0
+    set delayed 0
+    dict for {name mean} $means {
+        set count [expr {min(10, int(round(($latest - $mean) / [dict get $step slow])))}]
+        if {$latest - $mean <= $balance_limit_ps || $count <= 0} continue
+        add_delay_chain $delay_buffer $name A $count leaf_balance_$leaf_buffers
+        incr leaf_buffers $count
+        incr delayed
+    }
+    clock_parasitics
+    set means [branch_means $leaves slow]
+    utl::info FLW 1146 [format "%d of %d leaves delayed by %d buffers; leaves %.1f to %.1f ps at SS (median %.1f, latest %.1f ps before)" \
+        $delayed [dict size $means] $leaf_buffers [tcl::mathfunc::min {*}[dict values $means]] \
+        [tcl::mathfunc::max {*}[dict values $means]] $median $latest]
+}
+
+# ==========================================================================
+# Gated branches, balance
+# ==========================================================================
+
+if {$free_root ne "NULL"} {
     set means [dict create slow [branch_means $branches slow] fast [branch_means $branches fast]]
     foreach corner {slow fast} {
         dict set target $corner [expr {[tcl::mathfunc::max {*}[dict values [dict get $means $corner]]] - $balance_limit_ps}]
@@ -217,20 +294,6 @@ if {$free_root ne "NULL"} {
         [dict get $means slow free] [tcl::mathfunc::min {*}[lrange [dict values [dict get $means slow]] 1 end]] \
         [tcl::mathfunc::max {*}[lrange [dict values [dict get $means slow]] 1 end]] \
         [dict get $target slow] [dict get $target fast]]
-
-    # Step of one buffer at each corner, measured on the free tree
-    add_delay_chain $delay_buffer clkbuf_regs_0_core_clk A 1 free_balance_probe
-    clock_parasitics
-    set probed [dict create slow [branch_means $branches slow] fast [branch_means $branches fast]]
-    foreach corner {slow fast} {
-        dict set step $corner [expr {[dict get $probed $corner free] - [dict get $means $corner free]}]
-        dict set means $corner free [dict get $probed $corner free]
-        if {[dict get $step $corner] <= 1.0} {
-            utl::error FLW 1143 [format "a delay buffer moved the free registers by %.1f ps (%s)" [dict get $step $corner] $corner]
-        }
-    }
-    utl::info FLW 1144 [format "one %s adds %.1f ps at SS and %.1f ps at FF" $delay_buffer \
-        [dict get $step slow] [dict get $step fast]]
 
     # Each branch takes the count that leaves it nearest the targets at the
     # worse corner: the free tree is mostly wire and the gated subtrees are
@@ -268,58 +331,6 @@ if {$free_root ne "NULL"} {
         [tcl::mathfunc::max {*}[lrange [dict values $means] 1 end]] [dict get $fast_means free] \
         [tcl::mathfunc::min {*}[lrange [dict values $fast_means] 1 end]] \
         [tcl::mathfunc::max {*}[lrange [dict values $fast_means] 1 end]]]
-}
-
-# ==========================================================================
-# Leaves
-# ==========================================================================
-
-# Leaf buffers of the register tree and their registers. Late leaves are
-# not moved: moving each leaf whose registers ended over 15 ps after the
-# median one level up its tree (run T26) put several leaves on one upper
-# net at once, whose driver then slowed every leaf below it, so the latest
-# leaf went from 732.7 to 988.2 ps at SS in two passes; the third pass's
-# estimate stopped with EST-0104.
-proc clock_leaves {block} {
-    set leaves [dict create]
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf_leaf_* [$inst getName]]} continue
-        set pins [clock_sinks [[$inst getFirstOutput] getNet]]
-        if {[llength $pins] > 0} {
-            dict set leaves [$inst getName] $pins
-        }
-    }
-    return $leaves
-}
-
-# ==========================================================================
-# Early leaves
-# ==========================================================================
-
-# Within the register tree, leaves far from the band's middle ended up to
-# 130 ps before the median (run T18: 473 ps at u_decide's station context
-# against a median of 602 ps at SS). Each leaf buffer whose registers are
-# more than the limit early is delayed towards the median, by the step of
-# one buffer measured above.
-if {$free_root ne "NULL"} {
-    set leaves [clock_leaves $block]
-    set means [branch_means $leaves slow]
-    set sorted [lsort -real [dict values $means]]
-    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
-    set leaf_buffers 0
-    set delayed 0
-    dict for {name mean} $means {
-        set count [expr {int(round(($median - $mean) / [dict get $step slow]))}]
-        if {$median - $mean <= $balance_limit_ps || $count <= 0} continue
-        add_delay_chain $delay_buffer $name A $count leaf_balance_$leaf_buffers
-        incr leaf_buffers $count
-        incr delayed
-    }
-    clock_parasitics
-    set means [branch_means $leaves slow]
-    utl::info FLW 1146 [format "%d of %d leaves delayed by %d buffers; leaves %.1f to %.1f ps at SS, median %.1f ps" \
-        $delayed [dict size $means] $leaf_buffers [tcl::mathfunc::min {*}[dict values $means]] \
-        [tcl::mathfunc::max {*}[dict values $means]] $median]
 }
 
 # ==========================================================================
@@ -410,8 +421,17 @@ if {[info exists ::rdo_lane_clock_pins]} {
     foreach pin $lane_pins {
         set pin_name [get_full_name $pin]
         set load_inst lane_clock_leaf_$index
-        set previous [expr {abs([dict get $offsets $pin_name slow])}]
         set count 0
+        # Most of the shortfall in one batch, then one buffer at a time
+        set batch [expr {int(-[dict get $offsets $pin_name slow] / [dict get $step slow]) - 1}]
+        if {$batch > 0} {
+            add_delay_chain $delay_buffer $load_inst A $batch lane_batch_$index
+            set count $batch
+            set load_inst [[[[[$block findInst $load_inst] findITerm A] getNet] getFirstOutput] getInst] getName]
+            clock_parasitics
+            set offsets [lane_offsets $lane_pins $register_pins $insertion]
+        }
+        set previous [expr {abs([dict get $offsets $pin_name slow])}]
         while {[dict get $offsets $pin_name slow] < -$balance_limit_ps && $count < $max_buffers} {
             set name lane_balance_${index}_$count
             set load_inst [add_delay_buffer $delay_buffer $load_inst A $name]
@@ -437,35 +457,106 @@ if {[info exists ::rdo_lane_clock_pins]} {
 # Port registers
 # ==========================================================================
 
-# The port budgets count from the register nearest the mean clock arrival
-# (the SDC's reference pin). The output registers of a stream sit behind a
-# clock gate of their own, whose branch the gate balance may leave early:
-# in T27, ec_port_q was clocked 87 ps before the reference at global route
-# (625 against 712 ps at SS), which took that much from the path from
-# ec_ready (-51.6 ps after the repair). Each port gate's branch is delayed
-# until its registers end no earlier than the mean of the top's registers
-# at SS; the registers' outputs go straight to ports, whose budget
-# starts from the same reference.
-if {[info exists register_pins] && [info exists step]} {
-    sta::worst_slack_cmd max
-    set register_mean [mean_clock_arrival_ps $register_pins slow]
+# The input budgets count from the SDC's reference register, the one
+# nearest the mean clock arrival (at_mean_arrival). The registers that
+# capture from the ports sat on early branches: in T27 at global route,
+# ec_port_q was clocked at 625 ps, ec_read_q at 649 ps and the ingest's
+# entries at 604 ps against a reference at 710 ps at SS, and every failing
+# setup group began at an input port. Each clock net that feeds such
+# registers and ends before the reference is delayed to it by whole
+# buffers: at its driver where the net feeds nothing else, behind a new
+# buffer for those registers otherwise. Clock gates are left out, since
+# their enables hold no path from the ports.
+proc reference_arrival_ps {corner} {
+    lassign [at_mean_arrival core_clk] - - - pin
+    return [mean_clock_arrival_ps [list $pin] $corner]
+}
+
+proc port_capture_nets {} {
+    set nets [dict create]
+    set ports [get_ports -filter "direction == input" {mc_* ff_* ec_* lf_*}]
+    foreach path_end [find_timing_paths -from $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path_end endpoint]
+        if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL" || $inst eq ""} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^ICG} [$master getName]]} continue
+        set clock_iterm [$inst findITerm CLK]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+        dict set nets [[$clock_iterm getNet] getName] [$inst getName] [[$pin instance] find_pin CLK]
+    }
+    return $nets
+}
+
+if {[info exists step]} {
+    set block [ord::get_db_block]
+    set reference [dict create slow [reference_arrival_ps slow] fast [reference_arrival_ps fast]]
+    set capture_nets [port_capture_nets]
     set port_buffers 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![regexp {^ICG} [[$inst getMaster] getName]] || ![string match *_port_gate/* $name]} continue
-        set pins [clock_sinks [[$inst getFirstOutput] getNet]]
-        if {[llength $pins] == 0} continue
+    set delayed_nets 0
+    dict for {net_name registers} $capture_nets {
+        set net [$block findNet $net_name]
+        set pins {}
+        foreach pin [dict values $registers] {
+            if {[dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow]} {
+                lappend pins $pin
+            }
+        }
+        if {[llength $pins] < [dict size $registers]} continue
         set mean [mean_clock_arrival_ps $pins slow]
-        set count [expr {int(ceil(($register_mean - $mean) / [dict get $step slow]))}]
-        utl::info FLW 1151 [format "port gate %s: registers %.1f ps, mean of the top's registers %.1f ps at SS, %d buffers" \
-            $name $mean $register_mean [expr {max($count, 0)}]]
-        if {$count <= 0} continue
-        add_delay_chain $delay_buffer $name CLK $count port_balance_$port_buffers
+        set early [expr {[dict get $reference slow] - $mean}]
+        set count [expr {min(8, int(round($early / [dict get $step slow])))}]
+        if {$early <= $balance_limit_ps || $count <= 0} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            utl::warn FLW 1153 "clock net $net_name of port registers has no driver"
+            continue
+        }
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr sinks
+            }
+        }
+        set driver_inst [[$driver getInst] getName]
+        if {$sinks == [dict size $registers]} {
+            set input_pin [expr {[regexp {^ICG} [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]
+            add_delay_chain $delay_buffer $driver_inst $input_pin $count port_capture_$port_buffers
+        } else {
+            set xs {}
+            set ys {}
+            foreach inst_name [dict keys $registers] {
+                lassign [[$block findInst $inst_name] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+            set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+            set name port_capture_$port_buffers
+            insert_buffer -buffer_cell $delay_buffer -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
+                -load_pins $pins -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name $name -net_name ${name}_net
+            set first [[[[$block findInst [lindex [dict keys $registers] 0]] findITerm CLK] getNet] getFirstOutput]
+            add_delay_chain $delay_buffer [[$first getInst] getName] A [expr {$count - 1}] ${name}_chain
+        }
+        utl::info FLW 1151 [format "port registers on %s: %d of %d sinks at %.1f ps, reference %.1f ps at SS, %d buffers" \
+            $net_name [dict size $registers] $sinks $mean [dict get $reference slow] $count]
         incr port_buffers $count
+        incr delayed_nets
     }
     if {$port_buffers > 0} {
         clock_parasitics
     }
+    set capture_pins {}
+    dict for {net_name registers} $capture_nets {
+        foreach pin [dict values $registers] {
+            if {[dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow]} {
+                lappend capture_pins $pin
+            }
+        }
+    }
+    utl::info FLW 1152 [format "%d nets of port registers delayed by %d buffers: registers %.1f ps, reference %.1f ps at SS (FF %.1f, %.1f)" \
+        $delayed_nets $port_buffers [mean_clock_arrival_ps $capture_pins slow] [reference_arrival_ps slow] \
+        [mean_clock_arrival_ps $capture_pins fast] [reference_arrival_ps fast]]
 }
 
 # ==========================================================================
