@@ -185,3 +185,23 @@ The port gates' own third-stage registers (commit 3a43488) were run the
 same way: bench 15 of 15, coverage 3 of 3, mutants 2 of 2 with survivor 25
 alone, and the four-state reset simulation at both levels (0 control bits
 unknown).
+
+EC port register load
+=====================
+
+The seventh RTL change after the freeze (specification, section 11.4)
+loads the stream's EC port register on ``!ec_valid_q || ec_ready`` behind
+its clock gate instead of on the pop. ``signoff run signoff/rdo.toml
+--only lock,design,bench,coverage,mutants -j 4`` at commit b6acb4a gave:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 18 s
+   PASS  bench        15 of 15 items passed, 61 s
+   PASS  coverage     3 of 3 items passed, 171 s
+   PASS  mutants      2 of 2 items passed, 591 s
+   figures: bench_cycles_per_cu=460
+
+Survivor 25 is the only survivor, as before. The four-state reset
+simulation passes at both levels (``scripts/xprop_reset.sh all``: 0 control
+bits unknown in 216 cycles on the lane and 231 at the top).

@@ -51,6 +51,7 @@ set delay_buffer [lindex [split [string trim $::env(CTS_BUF_LIST)]] 0]
 # ==========================================================================
 
 proc mean_clock_arrival_ps {pins corner} {
+    sta::worst_slack_cmd max
     set total 0.0
     set count 0
     foreach pin $pins {
@@ -210,12 +211,13 @@ if {$free_root ne "NULL"} {
         }
     }
     # Step of one buffer at each corner, measured on the free tree
-    set before [dict create slow [mean_clock_arrival_ps [dict get $branches free] slow] \
-        fast [mean_clock_arrival_ps [dict get $branches free] fast]]
+    set free [dict create free [dict get $branches free]]
+    set before [dict create slow [branch_means $free slow] fast [branch_means $free fast]]
     add_delay_chain $delay_buffer clkbuf_regs_0_core_clk A 1 free_balance_probe
     clock_parasitics
+    set after [dict create slow [branch_means $free slow] fast [branch_means $free fast]]
     foreach corner {slow fast} {
-        dict set step $corner [expr {[mean_clock_arrival_ps [dict get $branches free] $corner] - [dict get $before $corner]}]
+        dict set step $corner [expr {[dict get $after $corner free] - [dict get $before $corner free]}]
         if {[dict get $step $corner] <= 1.0} {
             utl::error FLW 1143 [format "a delay buffer moved the free registers by %.1f ps (%s)" [dict get $step $corner] $corner]
         }
@@ -427,7 +429,6 @@ if {[info exists ::rdo_lane_clock_pins]} {
         if {$batch > 0} {
             add_delay_chain $delay_buffer $load_inst A $batch lane_batch_$index
             set count $batch
-            set load_inst [[[[[$block findInst $load_inst] findITerm A] getNet] getFirstOutput] getInst] getName]
             clock_parasitics
             set offsets [lane_offsets $lane_pins $register_pins $insertion]
         }
@@ -495,6 +496,7 @@ if {[info exists step]} {
     set delayed_nets 0
     dict for {net_name registers} $capture_nets {
         set net [$block findNet $net_name]
+        sta::worst_slack_cmd max
         set pins {}
         foreach pin [dict values $registers] {
             if {[dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow]} {
@@ -547,6 +549,7 @@ if {[info exists step]} {
         clock_parasitics
     }
     set capture_pins {}
+    sta::worst_slack_cmd max
     dict for {net_name registers} $capture_nets {
         foreach pin [dict values $registers] {
             if {[dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow]} {
