@@ -658,13 +658,13 @@ set root_net [[$block findBTerm cfg_clk] getNet]
 # chain of cells alone grew about 60 ps more from FF to SS than it did
 # (run T17). The root net is looked up from the port each time, because
 # removing a trial buffer may keep either net.
-proc add_root_buffer {root_net cell index {prefix cfg_clk_balance}} {
+proc add_root_buffer {root_net cell index {prefix cfg_clk_balance} {distance 60}} {
     set block [ord::get_db_block]
     set root_net [[$block findBTerm cfg_clk] getNet]
     set root_load [lindex [$root_net getITerms] 0]
     lassign [[$root_load getInst] getLocation] x y
     set core [$block getCoreArea]
-    set step [expr {60 * [$block getDbUnitsPerMicron]}]
+    set step [expr {$distance * [$block getDbUnitsPerMicron]}]
     set x [expr {$x + $step <= [$core xMax] && ($x - $step < [$core xMin] || [string match {*[02468]} $index]) ? $x + $step : $x - $step}]
     insert_buffer -buffer_cell $cell -net [$root_net getName] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -719,7 +719,7 @@ if {[dict get $offsets slow] > $balance_limit_ps} {
         set predicted [dict create \
             slow [expr {[dict get $offsets slow] - $step_slow}] \
             fast [expr {[dict get $offsets fast] - $step_fast}]]
-        if {[worse_offset $predicted] >= [worse_offset $offsets]} {
+        if {[worse_offset $predicted] >= [worse_offset $offsets] || [dict get $predicted slow] < 0.0} {
             break
         }
         set before $offsets
@@ -733,20 +733,35 @@ if {[dict get $offsets slow] > $balance_limit_ps} {
 }
 
 # The prediction can stop one buffer short where the two corners pull
-# apart (run T4: -6.5 ps at SS, 30.6 ps at FF after 19 buffers). While a
-# corner is outside the allowance and cfg_clk is still the earlier clock at
-# SS, one more BUFx4 is added as long as it shrinks the worse offset. The earlier trial of each buffer size, with the
-# trial buffer removed again each time, left the router's incremental state
-# inconsistent on global-route parasitics: trial offsets alternated between
-# about 80 and 190 ps and the next incremental route stopped with GRT-0116
-# (run T21).
-while {[worse_offset $offsets] > $allowed_ps && [dict get $offsets slow] > 0 && $added < $max_buffers} {
+# apart (run T4: -6.5 ps at SS, 30.6 ps at FF after 19 buffers). Each
+# buffer with its 60 um of wire takes about 63 ps at SS, so one more of
+# them overshot both corners (run T29: 18.3 and 47.8 ps after 8 buffers,
+# -77.8 and -5.0 ps after the ninth). The last steps are buffers beside the
+# old root, added while the predicted worse offset still shrinks, the step
+# taken from the last buffer. The earlier trial of each buffer size, with
+# the trial buffer removed again each time, left the router's incremental
+# state inconsistent on global-route parasitics: trial offsets alternated
+# between about 80 and 190 ps and the next incremental route stopped with
+# GRT-0116 (run T21).
+set fine_step {}
+while {[worse_offset $offsets] > $allowed_ps && $added < $max_buffers} {
+    if {$fine_step eq ""} {
+        if {[dict get $offsets slow] < -10.0} break
+    } else {
+        set predicted [dict create \
+            slow [expr {[dict get $offsets slow] - [dict get $fine_step slow]}] \
+            fast [expr {[dict get $offsets fast] - [dict get $fine_step fast]}]]
+        if {[worse_offset $predicted] >= [worse_offset $offsets]} break
+    }
     set before $offsets
-    add_root_buffer $root_net $delay_buffer $added
+    add_root_buffer $root_net $delay_buffer $added cfg_clk_balance 0
     incr added
     clock_parasitics
     set offsets [crossing_offsets $cfg_pins $core_pins]
-    utl::info FLW 958 [format "root buffer %d: %.1f ps at SS, %.1f ps at FF" $added \
+    set fine_step [dict create \
+        slow [expr {[dict get $before slow] - [dict get $offsets slow]}] \
+        fast [expr {[dict get $before fast] - [dict get $offsets fast]}]]
+    utl::info FLW 958 [format "root buffer %d beside the root: %.1f ps at SS, %.1f ps at FF" $added \
         [dict get $offsets slow] [dict get $offsets fast]]
     if {[worse_offset $offsets] >= [worse_offset $before]} {
         break
