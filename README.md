@@ -34,18 +34,19 @@ The block is **not signed off**: the lane is, the top is not.
 - Top: the last whole sign-off run of the top is T21's (commit 32344ab,
   on the views of the earlier lane L13, whose database is lost), which gave
   SIGNOFF FAIL with setup 98.8 ps and hold 31.8 ps short (runs/top_route.rst,
-  T21 sign-off). The top since then has run to global route on early views
-  of L14 (T27) and is not routed on L14's final views.
+  T21 sign-off). On L14's final views the top has reached global route
+  with setup and hold met (T30, flow files of commit b98ae63) and is not
+  routed.
 
 The figures below come from the runs named in the last column, whose
 records are in runs/. The function figures were measured by CI at commit
-24a7964.
+af92ae3.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +12.9 ps at sign-off; +46.1 ps placed, +35.9 ps after the clock tree, +22.5 ps at global route (L14); top -51.6 ps at `ec_port_q` after the repair at global route (T27), -98.8 ps at sign-off (T21) | L14, T27, T21 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +11.6 ps at SS, +2.9 ps at FF at sign-off (L14); top -39.6 ps after the clock tree's repair (T27), -31.8 ps at FF at sign-off (T21) | L14, T27, T21 |
-| clock tree | reported | lane latency 272.8 ps, skew 64.6 ps, port skew 16.9 ps (L14); top, on global-route parasitics: lanes within 11.3 ps of the top registers' mean at SS and 32.4 ps at FF, cfg_clk within 24.2 ps of core_clk at the crossings at SS and 23.4 ps at FF, leaves 639 to 733 ps around a median of 662 ps (T27) | L14, T27 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +12.9 ps at sign-off; +46.1 ps placed, +35.9 ps after the clock tree, +22.5 ps at global route (L14); top 0.0 ps (TNS 0) at global route, database read again (T30), -98.8 ps at sign-off (T21) | L14, T30, T21 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +11.6 ps at SS, +2.9 ps at FF at sign-off (L14); top +8.8 ps at global route (T30), -31.8 ps at FF at sign-off (T21) | L14, T30, T21 |
+| clock tree | reported | lane latency 272.8 ps, skew 64.6 ps, port skew 16.9 ps (L14); top, in the clock-tree stage: lanes within 12.2 ps of the top registers' mean at SS and 22.3 ps at FF, cfg_clk -11.8 ps off core_clk at the crossings at SS and +28.3 ps at FF, register-tree leaves 636.7 to 680.4 ps at SS (T30) | L14, T30 |
 | throughput | one CU per 800 cycles | 458 cycles per CU (lane sign-off bench), 460 (top bench workload) | L14 |
 | decision loop | 7 cycles at most | 6 cycles from the lane's cost to the next header | RTL, spec 10.1 |
 | port budgets | MC 360, FF 450, EC 410, LF 360, AXI 910 ps | in the SDC of each mode; the lane's sign-off passes its port checks (L14) | L14 |
@@ -66,18 +67,19 @@ records are in runs/. The function figures were measured by CI at commit
 Closed:
 
 - the specification (doc/spec.rst), the interface datasheet (doc/interface.rst) and the design review table (doc/design_review.rst);
-- the bit-exact reference model and the RTL of both levels, with LANES = 6 set from the first synthesis; the RTL is frozen at commit 36cb993 (spec section 11.4), with a lane outline of 190.512 x 128.79 um (24,536.0 um2) and a top outline of 601.56 x 300.78 um (180,937.2 um2), and six changes after the freeze, each with its reason from a run (spec section 11.4): the fifth, the handshake pops and pushes of the stream unit and the ingest and the ingest's output register (T21's global route, commit 0575cb3), and the sixth, a third reset stage of one register per core unit and lane plus two that gate the handshake ports, with the synchronizer clocked with the other registers (T21's sign-off and T23's placement, commits 6a97f80 and 3a43488); bench, coverage, mutants and the four-state reset simulation pass on both (runs/function.rst), and no routed top has been built from them;
-- the lane bench and the top bench pass, with coverage and mutants at both levels (survivors argued in runs/function.rst), run by CI at commit 24a7964;
+- the bit-exact reference model and the RTL of both levels, with LANES = 6 set from the first synthesis; the RTL is frozen at commit 36cb993 (spec section 11.4), with a lane outline of 190.512 x 128.79 um (24,536.0 um2) and a top outline of 601.56 x 300.78 um (180,937.2 um2), and seven changes after the freeze, each with its reason from a run (spec section 11.4): the fifth, the handshake pops and pushes of the stream unit and the ingest and the ingest's output register (T21's global route, commit 0575cb3), and the sixth, a third reset stage of one register per core unit and lane plus two that gate the handshake ports, with the synchronizer clocked with the other registers (T21's sign-off and T23's placement, commits 6a97f80 and 3a43488), and the seventh, the EC port register loaded on `!ec_valid_q || ec_ready` behind its gate (T27's global route, commit b6acb4a); bench, coverage, mutants and the four-state reset simulation pass on both (runs/function.rst), and T30's global route is built from them, not yet routed;
+- the lane bench and the top bench pass, with coverage and mutants at both levels (survivors argued in runs/function.rst), run by CI at commit af92ae3;
 - the lane, signed off as run L14 (SIGNOFF PASS, 27 checks, among them rtl, electrical, routing, drc, lvs, ir, slack, clocks, crossings, power, gatesim and equiv), with its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) written from that database, one corner a session;
 - the lane's own checks on L14's final database, run by `make checks-lane`: SLVT share (0.36%), layer RC (2.4%), pre-route against extracted slack (92.4%), stage margins, scan shift (2 of 2 chains, 9,957 scan flops) and the four-state reset simulation at both levels;
 - the lane's routed ECO as a stage of its own on the router's database: on L14 it swapped two drivers to SLVT, split the two 107- and 126-load nets that still missed the slew limit, and, after a first try stopped with DRT-1231 on two untouched scan-enable pins, routed them with those pins' nets in its second try without a violation (runs/lane_route.rst, L14);
 - the top's placement meets setup at SS with the handshake and mark pins in the middle of each bus (T26: +21.8 ps; T25 missed by 20.6 ps with `ec_ready` at the bus's east end);
-- the top's clock tree balances cfg_clk to core_clk at the crossing registers within 30 ps at SS and FF (T27: -24.2 and +23.4 ps), and the lanes to the top's registers within 12 ps at SS;
-- CI passed at commit 24a7964, run in a fresh clone with an empty HOME (4 passed, 0 failed, 33 minutes, beside a top clock-tree run and the top's global route): function checks of both levels, the lane flow through placement and the early sign-off of both levels. Later commits change the top's clock-tree hook, which CI does not run, records, the README and signoff/pending.
+- the top's clock tree delays every early leaf to the latest, the port registers to the SDC's reference register and the lanes to the top's registers, and balances cfg_clk to core_clk at the crossing registers within 30 ps at SS and FF with a last buffer beside its root (T30: -11.8 and +28.3 ps);
+- the top's global route on L14's final views meets setup and hold without overflow (T30: 0.0 ps, TNS 0, hold +8.8 ps, read again; runs/top_route.rst, T30);
+- CI passed at commit af92ae3, run in a fresh clone with an empty HOME (4 passed, 0 failed, 36 minutes, beside T30's global route): function checks of both levels, the lane flow through placement and the early sign-off of both levels. Later commits change records and the README only.
 
 Open:
 
-- The top is not signed off. On early views of L14, T27 ended its global route with setup -51.6 ps at `ec_port_q` (237 endpoints) and, after its clock tree, hold -39.6 ps at `u_decide/level1_cost_q`: the port registers' clock gate ran 87 ps before the port budgets' reference, and the registers with the hold miss hang on the register tree's latest leaves, 17 to 19 buffers below the west port on 111 to 165 um nets (runs/top_route.rst, T27). The hook now delays port gates to the registers' mean and gives every clock net repeaters at 100 um; T28 ran those from synthesis on L14's final views through its clock tree (setup -28.0 ps at `ec_port_q`, hold -28.5 ps at `level1_cost_q` after its repair): the branches are narrower, the leaves still end 90 ps after their median, and the port step added nothing, since it measured against the hook's register mean, which lay 44 ps before the SDC's reference in T27 (runs/top_route.rst, T28). T28's global route was stopped in its hold repair at the session's end.
+- The top is not signed off and not routed on L14's final views. T30's global-route database (setup and hold met) is the next detailed route's start; the run before it, T29, was stopped in a clock-tree hold repair that did not converge after a cfg_clk balance step overshot to -77.8 ps (runs/top_route.rst, T29). In T30's clock tree a cfg_clk register clock pin saw a 140 ps slew at FF on a repeated leaf net (`u_csr/lambda[3]`), which the repair worked around with hold buffers; the cfg_clk tree's leaf nets are not shortened.
 - T21's sign-off items (runs/top_route.rst, T21 sign-off) stay open until the top is routed again: slew pins on the dispatch's per-lane stage registers (the top now repairs 20% inside the limits), the reset synchronizer's port skew (answered by the sixth RTL change, not routed), gate-level runs (bench fixed, not run on a netlist), the cfg_clk/core_clk relation, the constant AXI responses and the unread `mc_data` slots (written into the configuration, not run; 22 of T21's 86 unread inputs are not known), flat timing, the scan shift of a final top (on T27's global-route netlist all 15 chains shift, scan_in[12]'s included) and cfg_clk's clock-pin slew of 165 ps at TT.
 - The top's detailed route took 3 h 41 min at 8 threads (T21), and the lane's 3 h 29 min (L14), so `make signoff` from an empty build/ does not fit one working session and has not been run to its end. The lane's routed ECO took 2 h 23 min for its second try, most of it in the detailed route's first iteration over the whole lane.
 - The lane flow has no fanout cap, so nets of 100 loads and more reach routing and need the routed ECO's split.
