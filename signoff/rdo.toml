@@ -80,6 +80,23 @@ names  = [
 ]
 reason = "slots 6 and 7 of mc_data have no lane with LANES = 6 (specification, section 6)"
 
+# Only word accesses are defined and the write strobes are ignored
+# (specification, section 7), so address bits [1:0] and the strobes are not
+# read; the protection types are not used (interface datasheet, section 2). No
+# writable field lies above bit 23 (LAMBDA's edge_weight is [23:16]), so
+# write data bits [31:24] are not read either.
+[[allow]]
+what   = "unread_input"
+names  = [
+    "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+    "s_axil_awprot[0]", "s_axil_awprot[1]", "s_axil_awprot[2]",
+    "s_axil_arprot[0]", "s_axil_arprot[1]", "s_axil_arprot[2]",
+    "s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]",
+    "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+    "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"
+]
+reason = "word accesses only, write strobes ignored, protection types unused, and no writable field above bit 23 (specification, section 7)"
+
 # ==========================================================================
 # Crossings
 # ==========================================================================

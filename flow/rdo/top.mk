@@ -93,15 +93,18 @@ top-grt: top-cts
 top-drt: top-grt
 	$(call top_stage,drt,do-5_2_route,grt,dont_use.txt,flow/rdo/pre_detail_route.tcl,8,mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_drt.odb)
 
-# Timing and slew ECO on the routed database (scripted stage, as the
-# lane's), then the fillers. The ECO writes 5_2_route.odb, which the fill
-# step reads, and the mark 5_2_eco.ok when it ends. A run that stops on
-# pins without access point lists them and leaves the mark 5_2_eco.retry;
-# the stage then runs again from the router's database, at most four runs
-# in all (flow/scripts/eco_route.tcl).
-TOP_ECO_INPUTS := flow/scripts/eco_stage.tcl flow/scripts/eco_route.tcl
-TOP_ECO_RUN     = $(TOP_ORFS) NUM_CORES=8 DONT_USE_CELLS="$$(cat $(TECH)/dont_use.txt)" run \
-                  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_stage.tcl
+# Clock-slew, timing and slew ECO on the routed database (a scripted
+# stage: flow/rdo/eco_stage_top.tcl, the lane's rounds of
+# flow/scripts/eco_route.tcl after a clock-slew round of
+# flow/rdo/eco_clock.tcl), then the fillers. The session loads the typical
+# corner too, at which the clock-pin slew limit is judged. The ECO writes
+# 5_2_route.odb, which the fill step reads, and the mark 5_2_eco.ok when it
+# ends. A run that stops on pins without access point lists them and leaves
+# the mark 5_2_eco.retry; the stage then runs again from the router's
+# database, at most four runs in all.
+TOP_ECO_INPUTS := flow/rdo/eco_stage_top.tcl flow/rdo/eco_clock.tcl flow/scripts/eco_route.tcl
+TOP_ECO_RUN     = $(TOP_ORFS) NUM_CORES=8 CORNERS="slow fast typical" DONT_USE_CELLS="$$(cat $(TECH)/dont_use.txt)" run \
+                  RUN_SCRIPT=$(ROOT)/flow/rdo/eco_stage_top.tcl
 
 top-eco: top-drt
 	$(STAGE) begin eco --design rdo --work $(TOP_WORK) --previous drt \

@@ -1,0 +1,174 @@
+# ==========================================================================
+# eco_stage_top.tcl : the top's routed ECO stage (ORFS 'run' script)
+# ==========================================================================
+# The lane's stage (flow/scripts/eco_stage.tcl) with a clock-slew step in
+# each round. The rounds are those of flow/scripts/eco_route.tcl, whose
+# procedures this script calls (that file, which the lane's stage also
+# reads, is unchanged): extraction in a session of its own, Vt swaps of
+# slew drivers, then in one incremental global route the clock-slew split
+# (flow/rdo/eco_clock.tcl), the slew split, repair_design and
+# repair_timing, legalization of the new and changed cells alone, and one
+# detailed route of the changed nets. The clock split shares the round's
+# detailed route because a detailed route of the top runs over the whole
+# die however few nets changed (the lane's first ECO iteration took 33
+# minutes for 2 nets).
+#
+# The session loads the typical corner beside the slow and the fast one
+# (CORNERS on the make line), since the clock-pin slew limit is judged at
+# typical. Reads the router's database (5_2_drt.odb, or RDO_ECO_IN) and
+# writes 5_2_route.odb, which the fill step reads, and the mark
+# 5_2_eco.ok when it ends. RDO_ECO_DRY=1 stops after the first round's
+# repairs and placement, before any routing, and writes nothing.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set eco_here [file dirname [file normalize [info script]]]
+set eco_in [expr {[info exists ::env(RDO_ECO_IN)] ? $::env(RDO_ECO_IN) : "5_2_drt.odb"}]
+file delete -force $::env(RESULTS_DIR)/5_2_eco.ok
+# Pins without access point found by earlier runs of this stage, and the
+# mark that asks the caller for another run (eco_route.tcl)
+set ::env(RDO_ECO_PIN_FILE) $::env(RESULTS_DIR)/5_2_eco_drt_pins.txt
+set ::env(RDO_ECO_RETRY) $::env(RESULTS_DIR)/5_2_eco.retry
+file delete -force $::env(RDO_ECO_RETRY)
+load_design $eco_in 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+if {![grt::have_routes]} {
+    utl::error FLW 995 "$eco_in holds no global route guides"
+}
+if {[lsearch $::env(CORNERS) typical] < 0} {
+    utl::error FLW 975 "the clock-slew step needs the typical corner (CORNERS is $::env(CORNERS))"
+}
+
+# eco_route.tcl, sourced with no rounds, defines its procedures and
+# extracts the routed database once (its own rounds are not run here).
+set eco_rounds_asked [expr {[info exists ::env(RDO_ECO_ROUNDS)] ? $::env(RDO_ECO_ROUNDS) : 2}]
+set ::env(RDO_ECO_ROUNDS) 0
+source [file join $eco_here .. scripts eco_route.tcl]
+set ::env(RDO_ECO_ROUNDS) $eco_rounds_asked
+source [file join $eco_here eco_clock.tcl]
+
+proc eco_top_figures {} {
+    return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
+                [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size clock_cell} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        # The sourcing of eco_route.tcl extracted the database just now;
+        # eco_extract removes the SPEF first, so it exists only if that
+        # extraction ended.
+        if {$round > 1 || ![file exists $spef]} {
+            eco_extract $spef
+        }
+        lassign [eco_top_figures] setup hold slews caps
+        utl::info FLW 990 [format "ECO round %d: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations (extracted)" \
+            $round [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews $caps]
+        lassign [eco_clock_violators typical $clock_limit] clock_nets clock_count clock_worst
+        utl::info FLW 970 [format "ECO round %d: %d register clock pins over %.1f ps at typical on %d nets, worst %.1f ps (extracted)" \
+            $round $clock_count $clock_limit [dict size $clock_nets] $clock_worst]
+        if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $clock_count == 0} {
+            return
+        }
+        # Vt swaps keep every wire, so they come before the snapshot.
+        if {$slews > 0 && [eco_swap_slew $block] > 0} {
+            lassign [eco_top_figures] setup hold slews caps
+            utl::info FLW 981 [format "ECO round %d after the swaps: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations (extracted parasitics, wires unchanged)" \
+                $round [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews $caps]
+            if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $clock_count == 0} {
+                return
+            }
+        }
+        set before [eco_snapshot $block]
+        global_route -start_incremental
+        if {$clock_count > 0} {
+            set added [eco_clock_split $block $clock_nets $clock_size $clock_cell]
+            # The split moves the latency of the nets' registers.
+            lassign [eco_top_figures] setup hold slews caps
+            utl::info FLW 979 [format "ECO round %d after %d clock buffers: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations" \
+                $round $added [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews $caps]
+        }
+        if {$slews > 0} {
+            set split [eco_split_slew $block]
+            utl::info FLW 988 "ECO round $round: $split nets split for slew"
+        }
+        if {$slews > 0 || $caps > 0} {
+            repair_design
+        }
+        if {$setup < 0 || $hold < 0} {
+            repair_timing -setup_margin 0 -hold_margin $hold_margin -repair_tns 100
+        }
+        # Only new and changed cells may move.
+        set locked {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+                    && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        foreach clear {RDO_CHANNEL_CLEAR RDO_KEEPOUT_CLEAR} {
+            if {[info exists ::env($clear)]} {
+                source $::env($clear)
+            }
+        }
+        detailed_placement {*}[expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : ""}]
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        set touched [eco_touched_nets $block $before]
+        set listed [expr {$round == 1 ? [eco_listed_nets $block] : {}}]
+        if {[llength $listed] > 0} {
+            utl::info FLW 983 "ECO round $round: [llength $listed] nets of pins without access point in earlier runs are routed again too"
+        }
+        foreach net [concat $touched $listed] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        utl::info FLW 991 "ECO round $round: [llength $touched] nets to route again"
+        if {[info exists ::env(RDO_ECO_DRY)] && $::env(RDO_ECO_DRY) == 1} {
+            utl::info FLW 989 "ECO round $round: dry run, nothing routed"
+            return
+        }
+        global_route -end_incremental
+        if {[llength $touched] == 0 && [llength $listed] == 0} {
+            utl::info FLW 984 "ECO round $round: the repairs changed nothing, no routing"
+            return
+        }
+        eco_detailed_route $block $drt_args [file rootname $spef]_r${round}_drt.log
+        if {![design_is_routed]} {
+            utl::error FLW 992 "ECO round $round left the design unrouted"
+        }
+    }
+    eco_extract $spef
+    lassign [eco_top_figures] setup hold slews caps
+    utl::info FLW 990 [format "ECO after %d rounds: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations (extracted)" \
+        $rounds [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews $caps]
+    lassign [eco_clock_violators typical $clock_limit] clock_nets clock_count clock_worst
+    utl::info FLW 970 [format "ECO after %d rounds: %d register clock pins over %.1f ps at typical on %d nets, worst %.1f ps (extracted)" \
+        $rounds $clock_count $clock_limit [dict size $clock_nets] $clock_worst]
+}
+
+# A stop in a round ends the stage with no database written, unless it
+# stopped after the round's detailed route: the routed database is then
+# whole, and sign-off reads what the ECO did not fix.
+if {[catch {eco_top_run $eco_block $eco_rounds_asked $eco_hold_margin $eco_spef $eco_drt_args \
+                $eco_clock_limit $eco_clock_cluster $eco_clock_cell} eco_message]} {
+    if {[file exists $::env(RDO_ECO_RETRY)] || ![design_is_routed]} {
+        utl::error FLW 976 "ECO stopped with the design not fully routed: $eco_message"
+    }
+    utl::warn FLW 993 "ECO stopped: $eco_message"
+}
+if {[info exists ::env(RDO_ECO_DRY)] && $::env(RDO_ECO_DRY) == 1} {
+    utl::info FLW 997 "dry run: no database written"
+    exit 0
+}
+if {![design_is_routed]} {
+    utl::error FLW 996 "the database is not fully routed after the ECO"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+set mark [open $::env(RESULTS_DIR)/5_2_eco.ok w]
+puts $mark "eco done"
+close $mark
