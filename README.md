@@ -35,9 +35,13 @@ The block is **not signed off**: the lane is, the top is not.
 - Top: the last whole sign-off run of the top is T21's (commit 32344ab,
   on the views of the earlier lane L13, whose database is lost), which gave
   SIGNOFF FAIL with setup 98.8 ps and hold 31.8 ps short (runs/top_route.rst,
-  T21 sign-off). On L14's final views the top has reached global route
-  with setup and hold met (T30, flow files of commit b98ae63) and is not
-  routed.
+  T21 sign-off). On L14's final views the top met setup and hold at
+  global route (T30, flow files of commit b98ae63) and was detail-routed
+  without a violation (flow files of commit ce58f1e). Its routed ECO
+  (commit d90d32d) read the extracted database at -75.1 ps of setup and
+  -27.3 ps of hold, with 40 register clock pins over the clock-slew
+  limit, and was stopped in its first detailed route when the session
+  ended (runs/top_route.rst, T30 routed).
 
 The figures below come from the runs named in the last column, whose
 records are in runs/. The function figures were measured by CI at commit
@@ -45,8 +49,8 @@ af92ae3.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +12.9 ps at sign-off; +46.1 ps placed, +35.9 ps after the clock tree, +22.5 ps at global route (L14); top 0.0 ps (TNS 0) at global route, database read again (T30), -98.8 ps at sign-off (T21) | L14, T30, T21 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +11.6 ps at SS, +2.9 ps at FF at sign-off (L14); top +8.8 ps at global route (T30), -31.8 ps at FF at sign-off (T21) | L14, T30, T21 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +12.9 ps at sign-off; +46.1 ps placed, +35.9 ps after the clock tree, +22.5 ps at global route (L14); top 0.0 ps (TNS 0) at global route, database read again, -75.1 ps extracted after detailed routing (T30), -98.8 ps at sign-off (T21) | L14, T30, T21 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +11.6 ps at SS, +2.9 ps at FF at sign-off (L14); top +8.8 ps at global route, -27.3 ps extracted after detailed routing (T30), -31.8 ps at FF at sign-off (T21) | L14, T30, T21 |
 | clock tree | reported | lane latency 272.8 ps, skew 64.6 ps, port skew 16.9 ps (L14); top, in the clock-tree stage: lanes within 12.2 ps of the top registers' mean at SS and 22.3 ps at FF, cfg_clk -11.8 ps off core_clk at the crossings at SS and +28.3 ps at FF, register-tree leaves 636.7 to 680.4 ps at SS (T30) | L14, T30 |
 | throughput | one CU per 800 cycles | 458 cycles per CU (lane sign-off bench), 460 (top bench workload) | L14 |
 | decision loop | 7 cycles at most | 6 cycles from the lane's cost to the next header | RTL, spec 10.1 |
@@ -59,7 +63,7 @@ af92ae3.
 | layer RC against OpenRCX | within 5% per layer | every layer M2 to M6 within 2.4% on L14's final database | L14 |
 | pre-route against extracted slack | 35 ps on 90% of 1,000 endpoints | 92.4% on L14's final database (88.1% on its router database before the ECO) | L14 |
 | stage margins | drift within each margin | within every margin, largest -7.0 ps under it at the clock tree (L14) | L14 |
-| routing and DRC | no violation | lane 0 router and 0 DRC violations (L14); top 0 router violations, drc passes on 379 of 1,891 windows (T21) | L14, T21 |
+| routing and DRC | no violation | lane 0 router and 0 DRC violations (L14); top 0 router violations (T30, and T21), drc passes on 379 of 1,891 windows (T21) | L14, T30, T21 |
 | size | about 209,000 cells, 32 SRAMs | 428,724 cells, 24 SRAMs (six lanes) | L1 |
 | sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 27 checks (L14); top SIGNOFF FAIL, open: slack, clocks, electrical, gatesim, structure, crossings, levels (T21) | L14, T21 |
 
@@ -75,14 +79,16 @@ Closed:
 - the lane's routed ECO as a stage of its own on the router's database: on L14 it swapped two drivers to SLVT, split the two 107- and 126-load nets that still missed the slew limit, and, after a first try stopped with DRT-1231 on two untouched scan-enable pins, routed them with those pins' nets in its second try without a violation (runs/lane_route.rst, L14);
 - the top's placement meets setup at SS with the handshake and mark pins in the middle of each bus (T26: +21.8 ps; T25 missed by 20.6 ps with `ec_ready` at the bus's east end);
 - the top's clock tree delays every early leaf to the latest, the port registers to the SDC's reference register and the lanes to the top's registers, and balances cfg_clk to core_clk at the crossing registers within 30 ps at SS and FF with a last buffer beside its root (T30: -11.8 and +28.3 ps);
-- the top's global route on L14's final views meets setup and hold without overflow (T30: 0.0 ps, TNS 0, hold +8.8 ps, read again; runs/top_route.rst, T30);
+- the top's global route on L14's final views meets setup and hold without overflow (T30: 0.0 ps, TNS 0, hold +8.8 ps, read again; runs/top_route.rst, T30), and its detailed route converges to 0 violations in 3 h 17 min at 8 threads (T30 routed);
 - CI passed at commit af92ae3, run in a fresh clone with an empty HOME (4 passed, 0 failed, 36 minutes, beside T30's global route): function checks of both levels, the lane flow through placement and the early sign-off of both levels. Later commits change records and the README only.
 
 Open:
 
-- The top is not signed off and not routed on L14's final views. T30's global-route database (setup and hold met) is the next detailed route's start; the run before it, T29, was stopped in a clock-tree hold repair that did not converge after a cfg_clk balance step overshot to -77.8 ps (runs/top_route.rst, T29). In T30's clock tree a cfg_clk register clock pin saw a 140 ps slew at FF on a repeated leaf net (`u_csr/lambda[3]`), which the repair worked around with hold buffers; the cfg_clk tree's leaf nets are not shortened.
-- T21's sign-off items (runs/top_route.rst, T21 sign-off) stay open until the top is routed again: slew pins on the dispatch's per-lane stage registers (the top now repairs 20% inside the limits), the reset synchronizer's port skew (answered by the sixth RTL change, not routed), gate-level runs (bench fixed, not run on a netlist), the cfg_clk/core_clk relation, the constant AXI responses and the unread `mc_data` slots (written into the configuration, not run; 22 of T21's 86 unread inputs are not known), flat timing, the scan shift of a final top (on T27's global-route netlist all 15 chains shift, scan_in[12]'s included) and cfg_clk's clock-pin slew of 165 ps at TT.
-- The top's detailed route took 3 h 41 min at 8 threads (T21), and the lane's 3 h 29 min (L14), so `make signoff` from an empty build/ does not fit one working session and has not been run to its end. The lane's routed ECO took 2 h 23 min for its second try, most of it in the detailed route's first iteration over the whole lane.
+- The top is not signed off. T30's router database (0 violations) is the routed ECO's start; the ECO's first try read -75.1 ps of setup, -27.3 ps of hold, 106 slew pins and 40 register clock pins over 55 ps at TT (worst 142.5 ps, on three cfg_clk leaf nets and two gated core_clk leaves), repaired them on estimates to -0.38 ps and +10.0 ps with 12 clock buffers, 428 hold buffers and 138 resized cells, and was stopped in its first detailed route (5,575 violations after the first iteration) so that the session could end with no run going. `make top-eco` runs it again from the router's database.
+- Global route is optimistic on the top's long data nets and pessimistic on its clock nets: the worst routed path lost 79 ps against its global-route estimate (runs/top_route.rst, Where the routed top lost its setup). No margin or layer set-up of the top's own covers that yet; the routed ECO repairs it, at the cost of a detailed route over the whole top a round.
+- The top's routed ECO holds register clock pins to 55 ps at TT (sign-off's limit is 60 ps), by splitting leaf nets behind new buffers; on the lane's router database with a lowered limit, its final form was run as a dry run (no routing) and an earlier form up to a second try that was stopped in its detailed route; on the top it ran up to its first detailed route. Its result on the top is not known.
+- T21's sign-off items (runs/top_route.rst, T21 sign-off) stay open until the top is signed off again. On T30's global-route netlist (a `signoff run --only` on a copy of the configuration, no sign-off) the gate-level bench passed 22 of 22 items and crossings 4 of 4, and structure found 22 unread AXI inputs that the specification leaves unread (address bits [1:0], protection types, write strobes, write data [31:24]), now listed. Flat timing and the scan shift of a final top (on T27's global-route netlist all 15 chains shift) wait for the routed top.
+- The top's detailed route took 3 h 17 min at 8 threads (T30; T21 3 h 41 min), and the lane's 3 h 29 min (L14), so `make signoff` from an empty build/ does not fit one working session and has not been run to its end. The lane's routed ECO took 2 h 23 min for its second try, most of it in the detailed route's first iteration over the whole lane.
 - The lane flow has no fanout cap, so nets of 100 loads and more reach routing and need the routed ECO's split.
 - The lane is 2.8 times the requirements' estimate of 24,000 cells, so the block holds 24 SRAMs instead of 32.
 - The locked planned sizes (48,000 cells a lane, 34,000 for the top) are twice the requirements' estimates (24,000 and 17,000). The size check passes against the locked figures; against the requirements' estimates the lane would fail.
