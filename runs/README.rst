@@ -57,7 +57,7 @@ T26  top    clock tree      +21.8   0       -0.1    \-        \-      \-      to
 T27  top    global route    -86.8   -9,992  +7.2    0         \-      \-      top_route.rst
 T28  top    clock tree      -28.0   \-      -28.5   \-        \-      \-      top_route.rst
 T29  top    clock tree      -0.04   \-      -38.6   \-        \-      \-      top_route.rst
-T30  top    global route    0.0     0       +8.8    0         \-      \-      top_route.rst
+T30  top    detailed route  -75.1   \-      -27.3   0         0       \-      top_route.rst
 I1   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 I2   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 ===  =====  ==============  ======  ======  ======  ========  ======  ======  ==============
@@ -100,7 +100,7 @@ tree stopped (EST-0104) in a step that has since been taken out. T27's
 figures are those of its global-route database read again, T28's those
 after the repairs of its clock-tree stage (on L14's final views), T29's
 the setup after its repair and the hold at which its hold repair was
-stopped. T30's figures are those of its global-route database read again. T22 and T25
+stopped. T30's figures are those of its router database in the routed ECO's extraction (its global-route database, read again, gave 0.0 ps, a TNS of 0 and +8.8 ps), and its DRC count the router's; its ECO was stopped in its first detailed route. T22 and T25
 stopped in the clock tree with GRT-0116, T25's figures being those of its
 repair; T24's WNS and TNS are those of its placed database (it was stopped
 in the clock tree on wrong lane views), and T23's too.
