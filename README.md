@@ -45,7 +45,7 @@ The block is **not signed off**: the lane is, the top is not.
 
 The figures below come from the runs named in the last column, whose
 records are in runs/. The function figures were measured by CI at commit
-af92ae3.
+af92ae3 and run again by CI at a795f4d.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -80,11 +80,11 @@ Closed:
 - the top's placement meets setup at SS with the handshake and mark pins in the middle of each bus (T26: +21.8 ps; T25 missed by 20.6 ps with `ec_ready` at the bus's east end);
 - the top's clock tree delays every early leaf to the latest, the port registers to the SDC's reference register and the lanes to the top's registers, and balances cfg_clk to core_clk at the crossing registers within 30 ps at SS and FF with a last buffer beside its root (T30: -11.8 and +28.3 ps);
 - the top's global route on L14's final views meets setup and hold without overflow (T30: 0.0 ps, TNS 0, hold +8.8 ps, read again; runs/top_route.rst, T30), and its detailed route converges to 0 violations in 3 h 17 min at 8 threads (T30 routed);
-- CI passed at commit af92ae3, run in a fresh clone with an empty HOME (4 passed, 0 failed, 36 minutes, beside T30's global route): function checks of both levels, the lane flow through placement and the early sign-off of both levels. Later commits change records and the README only.
+- CI passed at commit a795f4d, run in a fresh clone with an empty HOME (4 passed, 0 failed, beside T30's routed ECO): function checks of both levels, the lane flow through placement and the early sign-off of both levels. Later commits change records, pending rows and the README only.
 
 Open:
 
-- The top is not signed off. T30's router database (0 violations) is the routed ECO's start; the ECO's first try read -75.1 ps of setup, -27.3 ps of hold, 106 slew pins and 40 register clock pins over 55 ps at TT (worst 142.5 ps, on three cfg_clk leaf nets and two gated core_clk leaves), repaired them on estimates to -0.38 ps and +10.0 ps with 12 clock buffers, 428 hold buffers and 138 resized cells, and was stopped in its first detailed route (5,575 violations after the first iteration) so that the session could end with no run going. `make top-eco` runs it again from the router's database.
+- The top is not signed off. T30's router database (0 violations) is the routed ECO's start; the ECO's first try read -75.1 ps of setup, -27.3 ps of hold, 106 slew pins and 40 register clock pins over 55 ps at TT (worst 142.5 ps, on three cfg_clk leaf nets and two gated core_clk leaves), repaired them on estimates to -0.38 ps and +10.0 ps with 12 clock buffers, 428 hold buffers and 138 resized cells, and was stopped in its first detailed route (5,575 violations after the first iteration, 789 after the second) so that the session could end with no run going. `make top-eco` runs it again from the router's database.
 - Global route is optimistic on the top's long data nets and pessimistic on its clock nets: the worst routed path lost 79 ps against its global-route estimate (runs/top_route.rst, Where the routed top lost its setup). No margin or layer set-up of the top's own covers that yet; the routed ECO repairs it, at the cost of a detailed route over the whole top a round.
 - The top's routed ECO holds register clock pins to 55 ps at TT (sign-off's limit is 60 ps), by splitting leaf nets behind new buffers; on the lane's router database with a lowered limit, its final form was run as a dry run (no routing) and an earlier form up to a second try that was stopped in its detailed route; on the top it ran up to its first detailed route. Its result on the top is not known.
 - T21's sign-off items (runs/top_route.rst, T21 sign-off) stay open until the top is signed off again. On T30's global-route netlist (a `signoff run --only` on a copy of the configuration, no sign-off) the gate-level bench passed 22 of 22 items and crossings 4 of 4, and structure found 22 unread AXI inputs that the specification leaves unread (address bits [1:0], protection types, write strobes, write data [31:24]), now listed. Flat timing and the scan shift of a final top (on T27's global-route netlist all 15 chains shift) wait for the routed top.
