@@ -7,11 +7,10 @@
 # reads, is unchanged): extraction in a session of its own, Vt swaps of
 # slew drivers, then in one incremental global route the clock-slew split
 # (flow/rdo/eco_clock.tcl), the slew split, repair_design and
-# repair_timing, legalization of the new and changed cells alone, and one
-# detailed route of the changed nets. The clock split shares the round's
-# detailed route because a detailed route of the top runs over the whole
-# die however few nets changed (the lane's first ECO iteration took 33
-# minutes for 2 nets).
+# repair_timing, legalization of the new and changed cells alone, the
+# incremental global route of the changed nets, and one detailed route of
+# the whole die on its guides (see eco_top_clear_signal_wires). The clock
+# split shares the round's detailed route.
 #
 # The session loads the typical corner beside the slow and the fast one
 # (CORNERS on the make line), since the clock-pin slew limit is judged at
@@ -24,11 +23,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set eco_here [file dirname [file normalize [info script]]]
 set eco_in [expr {[info exists ::env(RDO_ECO_IN)] ? $::env(RDO_ECO_IN) : "5_2_drt.odb"}]
 file delete -force $::env(RESULTS_DIR)/5_2_eco.ok
-# Pins without access point found by earlier runs of this stage, and the
-# mark that asks the caller for another run (eco_route.tcl)
-set ::env(RDO_ECO_PIN_FILE) $::env(RESULTS_DIR)/5_2_eco_drt_pins.txt
-set ::env(RDO_ECO_RETRY) $::env(RESULTS_DIR)/5_2_eco.retry
-file delete -force $::env(RDO_ECO_RETRY)
+# The full route lists no pins for another run (see eco_top_clear_signal_wires).
+unset -nocomplain ::env(RDO_ECO_PIN_FILE) ::env(RDO_ECO_RETRY)
+file delete -force $::env(RESULTS_DIR)/5_2_eco_drt_pins.txt $::env(RESULTS_DIR)/5_2_eco.retry
 load_design $eco_in 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
@@ -54,24 +51,29 @@ source [file join $eco_here eco_clock.tcl]
 # die. Hold keeps the flow's HOLD_SLACK_MARGIN.
 set eco_setup_margin [expr {[info exists ::env(RDO_ECO_SETUP_MARGIN)] ? $::env(RDO_ECO_SETUP_MARGIN) : 10}]
 
-# Scan-enable nets are routed again in the first round with the repaired
-# nets. T31's routed ECO stopped three times in its detailed route's first
-# iteration (DRT-1231) on a scan-enable pin of a flop whose net it had not
-# touched and next to which no cell had changed, each time on another
-# flop, and the lane's first ECO try stopped the same way on two; a listed
-# pin passed once its net was routed again. So every net on a register's
-# SE pin is routed again up front, instead of one stage run per pin.
-proc eco_top_scan_enable_nets {block} {
-    set nets {}
-    foreach inst [$block getInsts] {
-        set iterm [$inst findITerm SE]
-        if {$iterm eq "NULL"} continue
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
+# Each round routes the whole die again on its global-route guides: after
+# the repairs and the incremental global route of the changed nets, every
+# signal wire is removed, and the detailed route starts from the guides
+# alone. Routing only the changed nets stopped T31's routed ECO five times
+# (DRT-1231, a pin without access point), each time on another register's
+# SE or SI pin whose net the ECO had not touched and next to which no cell
+# had changed, the last time in the third iteration after 59 minutes; a
+# listed pin passed once its net was routed again, and the top's first
+# incremental iteration took 27 minutes however few nets had changed. The
+# router's first full route of T31 (1 h 42 min) met no such pin. A stop
+# of the full route is therefore a stop of the stage, with no pins listed
+# for another run.
+proc eco_top_clear_signal_wires {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
         }
     }
-    return [dict values $nets]
+    return $count
 }
 
 proc eco_top_figures {} {
@@ -144,31 +146,24 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
             $inst setPlacementStatus PLACED
         }
         set touched [eco_touched_nets $block $before]
-        set listed [expr {$round == 1 ? [eco_listed_nets $block] : {}}]
-        if {[llength $listed] > 0} {
-            utl::info FLW 983 "ECO round $round: [llength $listed] nets of pins without access point in earlier runs are routed again too"
-        }
-        if {$round == 1} {
-            set scan_enable [eco_top_scan_enable_nets $block]
-            utl::info FLW 969 "ECO round $round: [llength $scan_enable] scan-enable nets are routed again too"
-            set listed [concat $listed $scan_enable]
-        }
-        foreach net [concat $touched $listed] {
+        foreach net $touched {
             set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
         }
-        utl::info FLW 991 "ECO round $round: [llength $touched] nets to route again"
+        utl::info FLW 991 "ECO round $round: [llength $touched] nets changed"
         if {[info exists ::env(RDO_ECO_DRY)] && $::env(RDO_ECO_DRY) == 1} {
             utl::info FLW 989 "ECO round $round: dry run, nothing routed"
             return
         }
         global_route -end_incremental
-        if {[llength $touched] == 0 && [llength $listed] == 0} {
+        if {[llength $touched] == 0} {
             utl::info FLW 984 "ECO round $round: the repairs changed nothing, no routing"
             return
         }
+        set cleared [eco_top_clear_signal_wires $block]
+        utl::info FLW 969 "ECO round $round: the wires of all $cleared routed signal nets removed, the die is routed again on its guides"
         eco_detailed_route $block $drt_args [file rootname $spef]_r${round}_drt.log
         if {![design_is_routed]} {
             utl::error FLW 992 "ECO round $round left the design unrouted"
@@ -188,7 +183,7 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
 # whole, and sign-off reads what the ECO did not fix.
 if {[catch {eco_top_run $eco_block $eco_rounds_asked $eco_hold_margin $eco_spef $eco_drt_args \
                 $eco_clock_limit $eco_clock_cluster $eco_clock_cell} eco_message]} {
-    if {[file exists $::env(RDO_ECO_RETRY)] || ![design_is_routed]} {
+    if {![design_is_routed]} {
         utl::error FLW 976 "ECO stopped with the design not fully routed: $eco_message"
     }
     utl::warn FLW 993 "ECO stopped: $eco_message"

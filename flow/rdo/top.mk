@@ -128,10 +128,9 @@ top-drt: top-grt
 # needs those views, and an abstract equal to the one that the top was
 # routed with. The session loads the typical corner too, at which the
 # clock-pin slew limit is judged. The ECO writes 5_2_route.odb, which the
-# fill step reads, and the mark 5_2_eco.ok when it ends. A run that stops
-# on pins without access point lists them and leaves the mark
-# 5_2_eco.retry; the stage then runs again from the router's database, at
-# most four runs in all.
+# fill step reads, and the mark 5_2_eco.ok when it ends; each round routes
+# the whole die again, so a stop of its detailed route is a stop of the
+# stage.
 TOP_ECO_INPUTS := flow/rdo/eco_stage_top.tcl flow/rdo/eco_clock.tcl flow/scripts/eco_route.tcl $(TOP_FINAL_VIEWS)
 TOP_ECO_RUN     = $(TOP_ORFS_FIN) NUM_CORES=8 CORNERS="slow fast typical" DONT_USE_CELLS="$$(cat $(TECH)/dont_use.txt)" run \
                   RUN_SCRIPT=$(ROOT)/flow/rdo/eco_stage_top.tcl
@@ -147,10 +146,7 @@ top-eco: top-drt top-final-views
 	$(STAGE) begin eco --design rdo --work $(TOP_WORK) --previous drt \
 	    --salt "$(TOOLS) $$(cat $(TECH)/dont_use.txt) $(RDO_LANES)" $(TOP_COMMON) $(TECH)/dont_use.txt $(TOP_ECO_INPUTS) || \
 	{ test $$? -eq 3 && \
-	  for try in 1 2 3 4; do \
-	      $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_$$try; \
-	      test -f $(TOP_RESULTS)/5_2_eco.retry || break; \
-	  done; \
+	  $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco && \
 	  test -f $(TOP_RESULTS)/5_2_eco.ok && \
 	  $(TOP_ORFS_FIN) NUM_CORES=8 DONT_USE_CELLS="$$(cat $(TECH)/dont_use.txt)" do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  $(STAGE) end eco --design rdo --work $(TOP_WORK); }
