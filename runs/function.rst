@@ -205,3 +205,42 @@ its clock gate instead of on the pop. ``signoff run signoff/rdo.toml
 Survivor 25 is the only survivor, as before. The four-state reset
 simulation passes at both levels (``scripts/xprop_reset.sh all``: 0 control
 bits unknown in 216 cycles on the lane and 231 at the top).
+
+Decision station reset copies
+=============================
+
+The eighth RTL change after the freeze (specification, section 11.4)
+gives each lane's station in ``u_decide`` a third-stage reset register of
+its own. ``signoff run signoff/rdo.toml --only
+lock,design,bench,coverage,mutants -j 4`` at commit f4d3079 (in a second
+checkout, where ``lock`` had no lock folder to compare and was not
+applicable) gave:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 10 s
+   PASS  bench        15 of 15 items passed, 37 s
+   PASS  coverage     3 of 3 items passed, 103 s
+   PASS  mutants      2 of 2 items passed, 654 s
+   note: survivor 25 (all): rtl/rdo_lane_cost.sv:64: g_lane[4].u_lane.u_entry.reset stuck at 0 as the condition of 'if (reset) begin', in the logic of g_lane[4].u_lane.u_cost.square_valid
+   note: survivor 103 (control): rtl/rdo_decide.sv:103: 'cost_valid[lane] || !lane_rst_n[lane]' stuck at 1, in the logic of u_decide.g_lane[4].cost_q
+   figures: bench_cycles_per_cu=460
+
+Survivor 25 is the one argued above. Survivor 103 is new in this draw;
+the draw moved with the changed source, and the same condition read
+``cost_valid[lane] || !rst_n`` before the change, where no earlier draw
+had picked it. With the mutant, ``cost_q`` loads ``cost_value`` at every
+edge that its clock gate passes, not only with ``cost_valid`` or in
+reset. The lane's ``cost_value`` register loads only at the edge at which
+``cost_valid`` rises (rdo_lane_cost.sv, both on ``sse_done``), so at any
+other passed edge it still holds the value that ``cost_q`` took with the
+last ``cost_valid``, and the extra loads change nothing, as long as no
+lane delivers a second cost while its station's gate is closed, that is
+before every lane has delivered the first. The dispatch starts all lanes
+on a CU together and the next CU no sooner than one CU period later (460
+cycles at the top), so that does not happen in operation; a bench cannot
+reach it without breaking the dispatch's order, and no test was added.
+This is reasoning on the RTL, not a proof.
+
+The four-state reset simulation of the top passes
+(``scripts/xprop_reset.sh rdo``: 0 control bits unknown in 231 cycles).
