@@ -226,10 +226,10 @@ applicable) gave:
    note: survivor 103 (control): rtl/rdo_decide.sv:103: 'cost_valid[lane] || !lane_rst_n[lane]' stuck at 1, in the logic of u_decide.g_lane[4].cost_q
    figures: bench_cycles_per_cu=460
 
-Survivor 25 is the one argued above. Survivor 103 is new in this draw;
-the draw moved with the changed source, and the same condition read
-``cost_valid[lane] || !rst_n`` before the change, where no earlier draw
-had picked it. With the mutant, ``cost_q`` loads ``cost_value`` at every
+Survivor 25 is the one argued above. Survivor 103 is new in this draw,
+which moved with the changed source; the same condition read
+``cost_valid[lane] || !rst_n`` before the change, and no earlier record
+lists a survivor on it. With the mutant, ``cost_q`` loads ``cost_value`` at every
 edge that its clock gate passes, not only with ``cost_valid`` or in
 reset. The lane's ``cost_value`` register loads only at the edge at which
 ``cost_valid`` rises (rdo_lane_cost.sv, both on ``sse_done``), so at any
