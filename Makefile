@@ -103,17 +103,26 @@ lane-finish: lane-eco
 	$(call lane_stage,finish,do-finish do-gds,eco,dont_use.txt,flow/rdo_lane/finish.mk flow/rdo_lane/final_report.tcl,8)
 
 # Hand-off views for the top, one session per corner, from the routed and
-# extracted lane. RDO_VIEWS takes the clock's driver out of the SDC.
+# extracted lane. RDO_VIEWS takes the clock's driver out of the SDC. They
+# are written again only when the content hash of their sources changes:
+# the lane's finish stamp, the scripts and the lane's set-up. The hash is
+# kept in the folder, and every top stage reads the views.
 LANE_VIEWS := $(LANE_WORK)/views
+LANE_VIEW_SOURCES := $(LANE_WORK)/stamps/finish.json flow/scripts/views.tcl flow/scripts/abstract_cover.tcl $(LANE_COMMON)
 
 lane-views: lane-finish
-	mkdir -p $(LANE_VIEWS)
+	@want=$$(cat $(LANE_VIEW_SOURCES) | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $(LANE_VIEWS)/sources.sha256 2>/dev/null)" = "$$want" ] && \
+	   ( for corner in slow typical fast; do test -f $(LANE_VIEWS)/rdo_lane_$$corner.ok || exit 1; done ); then \
+	    echo "lane-views: sources unchanged, views kept"; exit 0; fi; \
+	mkdir -p $(LANE_VIEWS) && rm -f $(LANE_VIEWS)/sources.sha256 && \
 	for corner in slow typical fast; do \
 	    rm -f $(LANE_VIEWS)/rdo_lane_$$corner.ok; \
 	    RDO_VIEWS=1 RDO_VIEWS_DIR=$(LANE_VIEWS) $(LANE_ORFS) NUM_CORES=4 CORNERS=$$corner run \
 	        RUN_SCRIPT=$(ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
 	    test -f $(LANE_VIEWS)/rdo_lane_$$corner.ok || exit 1; \
-	done
+	done; \
+	echo $$want > $(LANE_VIEWS)/sources.sha256
 
 # Constraints and taps of the placed lane, judged before routing
 lane-early: lane-place

@@ -45,6 +45,13 @@ if {![info exists ::env(RDO_VIEWS)]} {
 }
 set_load 5 [all_outputs]
 
+# Every pin and port is held to the cell library's 320 ps transition limit.
+# The lane's hand-off views and the top's ports carry no limit of their own,
+# so without this the flow's repair never looked at them: on run T31's
+# global route, lane 4's dsp_own inputs, driven 250 um along the north band,
+# read up to 1.17 ns, and scan_out and s_axil_rdata up to 0.75 ns.
+set_max_transition 320 [current_design]
+
 # ==========================================================================
 # Derates
 # ==========================================================================

@@ -21,14 +21,9 @@ export RDO_SDC          = $(SDC_FILE)
 export RDO_SCAN_EN_FREE = 1
 
 # The lane is a hardened macro and a black box in synthesis, and every stage
-# after synthesis needs its views. flow/rdo/top.mk names them for each
-# stage: the implementation views of the lane's global-route database (make
-# top-lane-views) up to detailed routing, the lane's own hand-off views from
-# the routed ECO on. A run of the flow without top.mk takes the hand-off
-# views where they exist, else the implementation views.
-RDO_LANE_FINAL ?= $(RDO_ROOT)/build/rdo_lane/views
-RDO_LANE_IMPL  ?= $(RDO_ROOT)/build/rdo_lane/impl_views
-RDO_LANE_VIEWS ?= $(if $(wildcard $(RDO_LANE_FINAL)/rdo_lane_slow.lib),$(RDO_LANE_FINAL),$(RDO_LANE_IMPL))
+# after synthesis needs its views: the lane's own hand-off views, extracted
+# from its routed database (make lane-views).
+RDO_LANE_VIEWS ?= $(RDO_ROOT)/build/rdo_lane/views
 export RDO_LANE_VIEWS
 export ADDITIONAL_LEFS = $(wildcard $(RDO_LANE_VIEWS)/rdo_lane.lef)
 export ADDITIONAL_GDS  = $(wildcard $(RDO_LANE_VIEWS)/rdo_lane.gds)
@@ -52,7 +47,9 @@ endif
 # ==========================================================================
 
 export ASAP7_USE_VT          = LVT RVT SLVT
-export LAYER_PARASITICS_FILE = $(RDO_ROOT)/build/tech/layer_rc.tcl
+# The top's own layer set-up: C of M2 to M7 as OpenRCX extracted it on a
+# routed top (flow/tech/tech_setup.tcl)
+export LAYER_PARASITICS_FILE = $(RDO_ROOT)/build/tech/layer_rc_top.tcl
 
 export CORNER         = WC
 export CORNERS        = slow fast

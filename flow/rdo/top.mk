@@ -17,35 +17,38 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/rdo/base
 TOP_RTL     := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/rdo.json'))['files']))")
 TOP_ORFS_ANY = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(ROOT)/flow/rdo/config.mk WORK_HOME=$(TOP_WORK)
-# Stages up to detailed routing, and those from the routed ECO on
-TOP_ORFS     = $(TOP_ORFS_ANY) RDO_LANE_VIEWS=$(RDO_LANE_IMPL)
-TOP_ORFS_FIN = $(TOP_ORFS_ANY) RDO_LANE_VIEWS=$(RDO_LANE_FINAL)
+# Every stage runs on the lane's hand-off views (make lane-views).
+TOP_ORFS     = $(TOP_ORFS_ANY) RDO_LANE_VIEWS=$(RDO_LANE_FINAL)
+TOP_ORFS_FIN = $(TOP_ORFS)
 
-# The lane's views. The top is placed, clocked and routed on implementation
-# views of the lane's global-route database (make top-lane-views), so that
-# it can run beside the lane's detailed route and routed ECO; its routed
-# ECO, final report, GDS and hand-off views use the lane's own hand-off
-# views. The two abstracts must be the same file, which top-eco checks. The
-# lane floorplan that the grid reads and the lane count may be given on the
-# command line.
+# The lane's views. Every top stage, from synthesis on, reads the lane's own
+# hand-off views, extracted from its routed database. Run T31 was placed,
+# clocked and routed on implementation views of the lane's global-route
+# database (make top-lane-views, kept for the early check): at FF their
+# clock-to-output was 18 to 45 ps (median 23 ps) longer than the hand-off
+# views', and their clock insertion 16 ps longer, so the top's tree was
+# balanced against a lane that the hand-off views no longer showed, and
+# T31's global-route database read hold -14.9 ps with the hand-off views
+# against +10.0 ps with the implementation views. The top therefore starts
+# after the lane's views are written. The lane floorplan that the grid
+# reads and the lane count may be given on the command line.
 RDO_LANE_FINAL ?= $(BUILD)/rdo_lane/views
 RDO_LANE_IMPL  ?= $(BUILD)/rdo_lane/impl_views
 RDO_LANE_ODB   ?= $(BUILD)/rdo_lane/results/asap7/rdo_lane/base/2_floorplan.odb
 RDO_LANES      ?=
 export RDO_LANE_ODB RDO_LANES
-TOP_LANE_VIEWS  := $(RDO_LANE_IMPL)/rdo_lane.lef $(RDO_LANE_IMPL)/rdo_lane_slow.lib \
-                   $(RDO_LANE_IMPL)/rdo_lane_fast.lib
+TOP_LANE_VIEWS  := $(RDO_LANE_FINAL)/rdo_lane.lef $(RDO_LANE_FINAL)/rdo_lane_slow.lib \
+                   $(RDO_LANE_FINAL)/rdo_lane_fast.lib
 TOP_FINAL_VIEWS := $(RDO_LANE_FINAL)/rdo_lane.lef $(RDO_LANE_FINAL)/rdo_lane_slow.lib \
                    $(RDO_LANE_FINAL)/rdo_lane_typical.lib $(RDO_LANE_FINAL)/rdo_lane_fast.lib
-TOP_COMMON     := flow/rdo/config.mk constraints/rdo_func.sdc $(TECH)/layer_rc.tcl
+# The top's own layer set-up (flow/tech/tech_setup.tcl, layer_rc_top.tcl)
+TOP_COMMON     := flow/rdo/config.mk constraints/rdo_func.sdc $(TECH)/layer_rc_top.tcl
 
 # One ORFS stage, run only when the content hash of its inputs has changed:
 # stage, ORFS target, previous stage, don't-use list, further inputs,
 # threads, and an optional shell command that completes the stage. The do-
 # targets keep ORFS from judging earlier stages again by date. Stages up to
 # the clock tree use 4 threads, routing and finish 8.
-# Stages up to detailed routing run on the lane's implementation views
-# (top_stage), the final report on its hand-off views (top_stage_final).
 define top_stage
 	$(STAGE) begin $(1) --design rdo --work $(TOP_WORK) --previous "$(3)" \
 	    --salt "$(TOOLS) $$(cat $(TECH)/$(4)) $(RDO_LANES)" $(TOP_COMMON) $(TECH)/$(4) $(5) || \
@@ -68,7 +71,8 @@ endef
 # ==========================================================================
 
 # Abstract and one-corner Liberty views of the lane's global-route
-# database, each corner written in a session of its own
+# database, for the early check of the placed top (top-early) only, each
+# corner written in a session of its own
 # (flow/rdo/lane_views.tcl). They are written again only when the content
 # hash of their sources changes: the lane's global-route stamp, the script,
 # the lane's SDC, the layer set-up and the Liberty list. The hash is kept
@@ -98,7 +102,7 @@ top-lane-views: lane-grt
 # ==========================================================================
 
 # Synthesis keeps the lane as a black box and maps to LVT alone.
-top-synth: top-lane-views
+top-synth: lane-views
 	$(call top_stage,synth,synth,,dont_use_synth.txt,flow/rdo/synth_canonicalize.tcl $(TOP_RTL))
 
 top-floorplan: top-synth
@@ -122,11 +126,8 @@ top-drt: top-grt
 # Clock-slew, timing and slew ECO on the routed database (a scripted
 # stage: flow/rdo/eco_stage_top.tcl, the lane's rounds of
 # flow/scripts/eco_route.tcl with a clock-slew step of
-# flow/rdo/eco_clock.tcl), then the fillers. From here on the lane's
-# hand-off views are loaded, so the ECO also repairs what the lane's own
-# routing and ECO moved at its pins against the implementation views. It
-# needs those views, and an abstract equal to the one that the top was
-# routed with. The session loads the typical corner too, at which the
+# flow/rdo/eco_clock.tcl), then the fillers. It needs the lane's hand-off
+# views, which top-final-views checks once more. The session loads the typical corner too, at which the
 # clock-pin slew limit is judged. The ECO writes 5_2_route.odb, which the
 # fill step reads, and the mark 5_2_eco.ok when it ends. A run that stops
 # on pins without access point lists them and leaves the mark
@@ -140,8 +141,6 @@ top-final-views:
 	@for view in $(TOP_FINAL_VIEWS) $(RDO_LANE_FINAL)/rdo_lane.gds; do \
 	    test -s $$view || { echo "top-final-views: $$view is missing; run make lane-views"; exit 1; }; \
 	done
-	@cmp -s $(RDO_LANE_IMPL)/rdo_lane.lef $(RDO_LANE_FINAL)/rdo_lane.lef || \
-	{ echo "top-final-views: the lane's hand-off abstract differs from the implementation abstract that the top was routed with"; exit 1; }
 
 top-eco: top-drt top-final-views
 	$(STAGE) begin eco --design rdo --work $(TOP_WORK) --previous drt \
@@ -178,9 +177,9 @@ top-views: top-finish
 # ==========================================================================
 
 # Sign-off's early check on the placed top, in every mode and corner, with
-# the lane's implementation views, which the placement used.
+# the lane's hand-off views, which the placement used.
 top-early: top-place
-	signoff run signoff/rdo.toml -j 4 -D lane_views=$(RDO_LANE_IMPL) \
+	signoff run signoff/rdo.toml -j 4 -D lane_views=$(RDO_LANE_FINAL) \
 	    --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early
 
 # Feed points of the chip's bumps on the floorplan's M9 straps, written to

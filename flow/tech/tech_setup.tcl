@@ -71,6 +71,21 @@ set c_scale {
     M6 0.99624
 }
 
+# The top's own scale, used by every top stage (layer_rc_top.tcl). Its
+# wiring is mostly long buses in the channels between the lanes, on M4, M6
+# and M7, where the lane's scale read the C that OpenRCX extracts on run
+# T31's routed top 5.9%, 2.2%, 10.4% and 19.3% low on M2, M3, M4 and M6,
+# and 9.4% and 11.7% high on M5 and M7 (scripts/rc_compare.tcl, segment
+# sums). Each factor is the lane's times the ratio that T31 read.
+set c_scale_top {
+    M2 1.10167
+    M3 0.94017
+    M4 1.10531
+    M5 0.75082
+    M6 1.23421
+    M7 0.89526
+}
+
 set rules [split [read_text $platform_dir/rcx_patterns.rules] "\n"]
 set tables {}
 set widths {}
@@ -136,7 +151,9 @@ foreach line [split [read_text $tech_lef] "\n"] {
 
 set top_layer 9
 set rc_lines {}
+set rc_lines_top {}
 set summary {}
+set summary_top {}
 for {set layer 1} {$layer <= $top_layer} {incr layer} {
     set name M$layer
     if {![dict exists $lef_pitch $name] || ![dict exists $lef_width $name]} {
@@ -162,9 +179,15 @@ for {set layer 1} {$layer <= $top_layer} {incr layer} {
         set total [expr {$total + $share * ($coupling + $ground / 2.0)}]
     }
     set capacitance [expr {2.0 * $total * 1000.0}]
+    set capacitance_top $capacitance
     if {[dict exists $c_scale $name]} {
         set capacitance [expr {$capacitance * [dict get $c_scale $name]}]
     }
+    if {[dict exists $c_scale_top $name]} {
+        set capacitance_top [expr {$capacitance_top * [dict get $c_scale_top $name]}]
+    }
+    lappend rc_lines_top [format "set_layer_rc -layer %-3s -resistance %.5e -capacitance %.5e" $name $resistance $capacitance_top]
+    lappend summary_top [format "%-3s  %-20s  %.5e  %.5e" $name $key $resistance $capacitance_top]
 
     dict set layer_r $name $resistance
     dict set layer_c $name $capacitance
@@ -183,17 +206,23 @@ if {[llength $via_lines] == 0} {
     fail "no via resistance found in setRC.tcl"
 }
 
-set text "# layer_rc.tcl : unit R (kohm/um) and C (fF/um) per layer, generated\n"
-append text "# neighbour share p = $neighbour_share\n"
-append text "# C of M2 to M6 scaled to OpenRCX (run L13)\n"
-append text "# layer  table                 R            C\n"
-foreach line $summary {
-    append text "#   $line\n"
+proc layer_rc_text {file_name scaled_to summary rc_lines via_lines} {
+    set text "# $file_name : unit R (kohm/um) and C (fF/um) per layer, generated\n"
+    append text "# neighbour share p = $::neighbour_share\n"
+    append text "# $scaled_to\n"
+    append text "# layer  table                 R            C\n"
+    foreach line $summary {
+        append text "#   $line\n"
+    }
+    append text "\n[join $rc_lines \n]\n\n[join $via_lines \n]\n\n"
+    append text "set_wire_rc -signal -layers {M2 M3 M4 M5}\n"
+    append text "set_wire_rc -clock -layers {M4 M5 M6}\n"
+    return $text
 }
-append text "\n[join $rc_lines \n]\n\n[join $via_lines \n]\n\n"
-append text "set_wire_rc -signal -layers {M2 M3 M4 M5}\n"
-append text "set_wire_rc -clock -layers {M4 M5 M6}\n"
-write_if_changed $out_dir/layer_rc.tcl $text
+write_if_changed $out_dir/layer_rc.tcl [layer_rc_text layer_rc.tcl "C of M2 to M6 scaled to OpenRCX (run L13)" \
+    $summary $rc_lines $via_lines]
+write_if_changed $out_dir/layer_rc_top.tcl [layer_rc_text layer_rc_top.tcl "C of M2 to M7 scaled to OpenRCX on the top (run T31)" \
+    $summary_top $rc_lines_top $via_lines]
 
 # ==========================================================================
 # Cell lists
