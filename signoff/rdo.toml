@@ -38,10 +38,8 @@ name = "fakeram_256x64"
 
 # The hardened lane, placed LANES times. Its views come from the lane build,
 # with one Liberty file per corner, each written with that corner alone.
-# The top is placed and routed on implementation views of the lane's
-# global-route database (make top-lane-views, build/rdo_lane/impl_views),
-# which -D lane_views names for an early check; sign-off reads the lane's
-# hand-off views.
+# The top is built on the lane's hand-off views (make lane-views), which
+# sign-off reads too; -D lane_views can name another folder for a check.
 [[macro]]
 name = "rdo_lane"
 lef  = "$lane_views/rdo_lane.lef"

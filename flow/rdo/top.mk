@@ -9,7 +9,7 @@ TECH      ?= $(BUILD)/tech
 STAGE     ?= python3 flow/scripts/stage.py
 TOOLS     ?= $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
 
-.PHONY: top-lane-views top-final-views top-synth top-floorplan top-place top-cts top-grt top-drt top-eco top-route top-finish top-views top-early \
+.PHONY: top-final-views top-synth top-floorplan top-place top-cts top-grt top-drt top-eco top-route top-finish top-views top-early \
         top-power-sources top-ir-early
 
 TOP_WORK    := $(BUILD)/rdo
@@ -24,7 +24,7 @@ TOP_ORFS_FIN = $(TOP_ORFS)
 # The lane's views. Every top stage, from synthesis on, reads the lane's own
 # hand-off views, extracted from its routed database. Run T31 was placed,
 # clocked and routed on implementation views of the lane's global-route
-# database (make top-lane-views, kept for the early check): at FF their
+# database (written by flow/rdo/lane_views.tcl, since removed): at FF their
 # clock-to-output was 18 to 45 ps (median 23 ps) longer than the hand-off
 # views', and their clock insertion 16 ps longer, so the top's tree was
 # balanced against a lane that the hand-off views no longer showed, and
@@ -33,7 +33,6 @@ TOP_ORFS_FIN = $(TOP_ORFS)
 # after the lane's views are written. The lane floorplan that the grid
 # reads and the lane count may be given on the command line.
 RDO_LANE_FINAL ?= $(BUILD)/rdo_lane/views
-RDO_LANE_IMPL  ?= $(BUILD)/rdo_lane/impl_views
 RDO_LANE_ODB   ?= $(BUILD)/rdo_lane/results/asap7/rdo_lane/base/2_floorplan.odb
 RDO_LANES      ?=
 export RDO_LANE_ODB RDO_LANES
@@ -65,37 +64,6 @@ define top_stage_final
 	  $(TOP_ORFS_FIN) NUM_CORES=$(or $(6),4) DONT_USE_CELLS="$$(cat $(TECH)/$(4))" $(2) && \
 	  $(STAGE) end $(1) --design rdo --work $(TOP_WORK); }
 endef
-
-# ==========================================================================
-# Lane views
-# ==========================================================================
-
-# Abstract and one-corner Liberty views of the lane's global-route
-# database, for the early check of the placed top (top-early) only, each
-# corner written in a session of its own
-# (flow/rdo/lane_views.tcl). They are written again only when the content
-# hash of their sources changes: the lane's global-route stamp, the script,
-# the lane's SDC, the layer set-up and the Liberty list. The hash is kept
-# in the folder.
-LANE_RESULTS ?= $(BUILD)/rdo_lane/results/asap7/rdo_lane/base
-LANE_WORK    ?= $(BUILD)/rdo_lane
-IMPL_SOURCES := $(LANE_WORK)/stamps/grt.json flow/rdo/lane_views.tcl flow/scripts/abstract_cover.tcl \
-                constraints/rdo_lane_func.sdc $(TECH)/layer_rc.tcl scripts/asap7_libs.tcl
-
-top-lane-views: lane-grt
-	@want=$$(cat $(IMPL_SOURCES) | sha256sum | cut -d' ' -f1); \
-	if [ "$$(cat $(RDO_LANE_IMPL)/sources.sha256 2>/dev/null)" = "$$want" ] && \
-	   [ -s $(RDO_LANE_IMPL)/rdo_lane.lef ]; then \
-	    echo "top-lane-views: sources unchanged, views kept"; exit 0; fi; \
-	rm -rf $(RDO_LANE_IMPL) && mkdir -p $(RDO_LANE_IMPL) && \
-	for corner in slow typical fast; do \
-	    RDO_LANE_DB=$(LANE_RESULTS)/5_1_grt.odb RDO_LANE_SDC=$(ROOT)/constraints/rdo_lane_func.sdc \
-	    RDO_VIEW_CORNER=$$corner RDO_VIEW_DIR=$(RDO_LANE_IMPL) RDO_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) \
-	    openroad -exit -no_init -threads 2 -log $(RDO_LANE_IMPL)/views_$$corner.log \
-	        $(ROOT)/flow/rdo/lane_views.tcl || exit 1; \
-	    test -s $(RDO_LANE_IMPL)/rdo_lane_$$corner.lib || exit 1; \
-	done; \
-	test -s $(RDO_LANE_IMPL)/rdo_lane.lef && echo $$want > $(RDO_LANE_IMPL)/sources.sha256
 
 # ==========================================================================
 # Stages
