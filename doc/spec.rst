@@ -456,7 +456,9 @@ gates every handshake output of the domain (``s_axil_awready``,
 ``s_axil_rvalid``). In the core domain the synchronizer output feeds a
 third stage, one register for each unit (ingest, dispatch, decision,
 stream-out) and one for each lane, and each such register drives the
-synchronous reset of its unit. Two more third-stage registers gate the
+synchronous reset of its unit. The decision unit's per-lane stations (each
+lane's cost and boundary registers and their clock gates) take one more
+third-stage register each. Two more third-stage registers gate the
 handshake outputs, one for the ingest's (``mc_ready``, ``ff_ready``) and one
 for the stream-out's (``ec_valid``, ``lf_valid``). So the core domain enters and leaves
 reset three ``core_clk`` edges after ``core_rst_n`` changes, every core
@@ -697,7 +699,13 @@ into the entropy coder's port register (-86.8 ps, 98 endpoints) through the
 three gates of the pop ahead of its fanout. The port register now loads on
 ``!ec_valid_q || ec_ready``. Its clock gate runs only while the FIFO holds
 a beat, and there this condition equals the pop, so no port changes in any
-cycle. At the freeze the outlines are:
+cycle. An eighth followed from run T32's global route, whose worst setup
+paths ran from the decision unit's third-stage reset register to the
+enables of the store clock gates of lanes 0 to 2 (-85.3 ps), on one reset
+tree that ran 170 um east and 340 um back west: each lane's station in the
+decision unit takes a third-stage register of its own (section 8), equal
+in every cycle to the unit's, so no cycle changes. At the freeze the
+outlines are:
 
 =====  ====================  ============  ==========================================
 level  outline (um)          area (um2)    basis

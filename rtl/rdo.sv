@@ -129,6 +129,25 @@ module rdo #(
     stream_rst_n_q <= core_sync_rst_n;
   end
 
+  // The decision unit's per-lane stations (each lane's cost and boundary
+  // registers and their clock gates) take a copy of their own, in the same
+  // stage as the unit's. From the unit's one copy, the stations' clock-gate
+  // enables hung on one reset tree that ran 170 um east and 340 um back
+  // west, and the store gates of lanes 0 to 2 missed setup by up to
+  // 85.3 ps at global route (run T32).
+  logic [LANES-1:0] station_rst_n;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_station_rst
+    logic rst_n_q;
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      rst_n_q <= core_sync_rst_n;
+    end
+
+    assign station_rst_n[lane] = rst_n_q;
+  end
+
   rdo_reset_sync u_cfg_reset_sync (
     .clk        (cfg_clk),
     .rst_n      (cfg_rst_n),
@@ -374,6 +393,7 @@ module rdo #(
   ) u_decide (
     .clk           (core_clk),
     .rst_n         (decide_rst_n_q),
+    .lane_rst_n    (station_rst_n),
     .scan_en       (scan_en),
     .cost_valid    (cost_valid),
     .cost_value    (cost_value),

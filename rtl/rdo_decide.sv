@@ -7,6 +7,9 @@ module rdo_decide #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  // Per-lane copies of rst_n, equal to it in every cycle, for each lane's
+  // station registers and clock gates (section 8)
+  input  logic [LANES-1:0]       lane_rst_n,
   input  logic                   scan_en,
 
   input  logic [LANES-1:0]       cost_valid,
@@ -76,7 +79,7 @@ module rdo_decide #(
 
     // Cost capture
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!lane_rst_n[lane]) begin
         got_q <= 1'b0;
       end else begin
         got_q <= cost_valid[lane] || (got_q && !all_got);
@@ -91,13 +94,13 @@ module rdo_decide #(
     // still loads only on cost_valid.
     rdo_clock_gate u_cost_gate (
       .clk     (clk),
-      .en      (!got_q || !rst_n),
+      .en      (!got_q || !lane_rst_n[lane]),
       .test_en (scan_en),
       .gclk    (cost_clk)
     );
 
     always_ff @(posedge cost_clk) begin
-      if (cost_valid[lane] || !rst_n) begin
+      if (cost_valid[lane] || !lane_rst_n[lane]) begin
         cost_q <= cost_value[lane];
       end
     end
@@ -114,7 +117,7 @@ module rdo_decide #(
 
     rdo_clock_gate u_store_gate (
       .clk     (clk),
-      .en      (bnd_valid[lane] || rotate || !rst_n),
+      .en      (bnd_valid[lane] || rotate || !lane_rst_n[lane]),
       .test_en (scan_en),
       .gclk    (store_clk)
     );
