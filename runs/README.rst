@@ -60,6 +60,8 @@ T28  top    clock tree      -28.0   \-      -28.5   \-        \-      \-      to
 T29  top    clock tree      -0.04   \-      -38.6   \-        \-      \-      top_route.rst
 T30  top    detailed route  -75.1   \-      -27.3   0         0       \-      top_route.rst
 T31  top    detailed route  -70.0   \-      -32.4   0         0       \-      top_route.rst
+T32  top    global route    -85.3   -202.1  +9.6    0         \-      \-      top_route.rst
+T33  top    global route    +0.09   0       +9.6    0         \-      \-      top_route.rst
 I1   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 I2   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 ===  =====  ==============  ======  ======  ======  ========  ======  ======  ==============
@@ -109,7 +111,15 @@ built on the lane's implementation views; its WNS and hold are those of
 its router database in the routed ECO's extraction on L15's hand-off views
 (its global route had -0.23 ps, a TNS of -0.3 ps and +10.0 ps after its
 repairs), and its DRC count the router's; its ECO stopped in its first
-detailed route in four tries (runs/top_route.rst, T31 routed ECO). T22 and T25
+detailed route in four tries (runs/top_route.rst, T31 routed ECO). A
+later run of the ECO from the same router database, with a detailed route
+of the whole die after its repairs, routed to 0 violations in 1 h 48 min
+and then read -205.3 ps of setup and -3.4 ps of hold extracted; it was
+stopped in its second round (runs/top_route.rst, T31 ECO with a full
+route). T32 and T33 ran from synthesis to global route in work folders of
+their own on the lane's hand-off views and the top's own layer set-up;
+their figures are a probe's reading of their global-route databases on
+global-route estimates (runs/top_route.rst, T32 and T33). T22 and T25
 stopped in the clock tree with GRT-0116, T25's figures being those of its
 repair; T24's WNS and TNS are those of its placed database (it was stopped
 in the clock tree on wrong lane views), and T23's too.
