@@ -168,6 +168,10 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
         if {![design_is_routed]} {
             utl::error FLW 992 "ECO round $round left the design unrouted"
         }
+        # Each round's routed database is kept for probes: T31's full-route
+        # round read 135 ps below its repairs' estimates, and with no
+        # database left the cause could not be read.
+        write_db $::env(RESULTS_DIR)/5_2_eco_r${round}.odb
     }
     eco_extract $spef
     lassign [eco_top_figures] setup hold slews caps
