@@ -15,7 +15,8 @@ hooks. The lane is hardened once and placed six times.
 ![Top after routing](doc/img/rdo_top_route.png)
 
 The picture is the detail-routed top of run T31 (in runs/), the router's
-database before the routed ECO, drawn from its DEF, 601.6 x 300.8 um, with
+database before the routed ECO, drawn from its DEF (T33, the current
+flow's top, was in detailed routing when it was last updated), 601.6 x 300.8 um, with
 the six lane abstracts in two rows, the top's own cells in the north band
 and the channels between the lanes. doc/img/rdo_lane_route.png shows the
 signed-off lane L14 after detailed routing and its routed ECO (L15, built
@@ -38,21 +39,27 @@ The block is **not signed off**: the lane is, the top is not.
   on the views of the earlier lane L13), which gave SIGNOFF FAIL with
   setup 98.8 ps and hold 31.8 ps short (runs/top_route.rst, T21 sign-off).
   T31 (commit e7d7735, built on implementation views of L15's global-route
-  database) met hold and came within 0.23 ps of setup at global route with
-  no overflow, and was detail-routed to 0 violations in 1 h 42 min. Its
-  routed ECO, on L15's hand-off views, read -70.0 ps of setup and -32.4 ps
-  of hold extracted and was in its first detailed route when the session
-  ended (runs/top_route.rst, T31 routed ECO).
+  database) read -70.0 ps of setup and -32.4 ps of hold extracted after
+  detailed routing; its routed ECO stopped on pins without access point
+  when it routed the changed nets alone, and read -205.3 ps of setup when
+  it routed the whole die again (runs/top_route.rst, T31 routed ECO and
+  T31 ECO with a full route). The current flow, T33 (commit f4d3079, on
+  L15's hand-off views from synthesis, with the top's own layer set-up),
+  met setup (+0.09 ps) and hold (+9.6 ps) at global route with no
+  overflow, and was in detailed routing when this README was last
+  updated (runs/top_route.rst, T33).
 
 The figures below come from the runs named in the last column, whose
 records are in runs/. The function figures were measured by CI at commit
-af92ae3 and run again by CI at a795f4d, cb875d1 and 16feaa0.
+af92ae3 and run again by CI at a795f4d, cb875d1 and 16feaa0; the top's
+were run again on the RTL of commit f4d3079 (runs/function.rst, Decision
+station reset copies).
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +12.9 ps at sign-off; +46.1 ps placed, +35.9 ps after the clock tree, +22.5 ps at global route (L14 and L15 alike); top -0.23 ps (TNS -0.3 ps) at global route after its repair, -70.0 ps extracted after detailed routing (T31; T30 0.0 and -75.1 ps), -98.8 ps at sign-off (T21) | L15, T31, T30, T21 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +11.6 ps at SS, +2.9 ps at FF at sign-off (L14 and L15 alike); top +10.0 ps at global route after its repair, -32.4 ps extracted after detailed routing (T31; T30 +8.8 and -27.3 ps), -31.8 ps at FF at sign-off (T21) | L15, T31, T30, T21 |
-| clock tree | reported | lane latency 272.8 ps, skew 64.6 ps, port skew 16.9 ps (L14); top, in the clock-tree stage: lanes within 12.2 ps of the top registers' mean at SS and 22.3 ps at FF, cfg_clk -11.8 ps off core_clk at the crossings at SS and +28.3 ps at FF, register-tree leaves 636.7 to 680.4 ps at SS (T30); T31 -12.0 ps at SS and +33.7 ps at FF, 3.7 ps over the 30 ps allowed, leaves 643.2 to 676.7 ps | L14, T30, T31 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +12.9 ps at sign-off; +46.1 ps placed, +35.9 ps after the clock tree, +22.5 ps at global route (L14 and L15 alike); top +0.09 ps (TNS 0) at global route (T33); -0.23 ps at global route and -70.0 ps extracted after detailed routing (T31, on the lane's implementation views), -98.8 ps at sign-off (T21) | L15, T33, T31, T21 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +11.6 ps at SS, +2.9 ps at FF at sign-off (L14 and L15 alike); top +9.6 ps at global route (T33); +10.0 ps at global route and -32.4 ps extracted after detailed routing (T31), -31.8 ps at FF at sign-off (T21) | L15, T33, T31, T21 |
+| clock tree | reported | lane latency 272.8 ps, skew 64.6 ps, port skew 16.9 ps (L14); top, in the clock-tree stage: lanes within 12.2 ps of the top registers' mean at SS and 22.3 ps at FF, cfg_clk -11.8 ps off core_clk at the crossings at SS and +28.3 ps at FF, register-tree leaves 636.7 to 680.4 ps at SS (T30); T31 -12.0 ps at SS and +33.7 ps at FF, 3.7 ps over the 30 ps allowed; T33 -29.4 ps at SS and +26.9 ps at FF, leaves 668.3 to 709.1 ps at SS | L14, T30, T31, T33 |
 | throughput | one CU per 800 cycles | 458 cycles per CU (lane sign-off bench), 460 (top bench workload) | L14 |
 | decision loop | 7 cycles at most | 6 cycles from the lane's cost to the next header | RTL, spec 10.1 |
 | port budgets | MC 360, FF 450, EC 410, LF 360, AXI 910 ps | in the SDC of each mode; the lane's sign-off passes its port checks (L14) | L14 |
@@ -61,10 +68,10 @@ af92ae3 and run again by CI at a795f4d, cb875d1 and 16feaa0.
 | top outline and channels | 2:1, channels 12 um at most | 601.6 x 300.8 um, channels under 12 um | T9 |
 | static IR drop | lane 0.5%, top 1.5% | lane 0.28% (L14); top 1.46% VSS, an early estimate | L14, I2 |
 | dynamic power | reported | lane 56.0 mW in the sign-off workload, 28.5 mW of it in the SRAMs (L14) | L14 |
-| layer RC against OpenRCX | within 5% per layer | every layer M2 to M6 within 2.4% on L14's final database | L14 |
+| layer RC against OpenRCX | within 5% per layer | lane: every layer M2 to M6 within 2.4% on L14's final database; top: the lane's set-up read 19.3% off on T31's router database (M6), so the top has its own set-up from those segment sums (T31, T32) | L14, T31 |
 | pre-route against extracted slack | 35 ps on 90% of 1,000 endpoints | 92.4% on L14's final database (88.1% on its router database before the ECO) | L14 |
 | stage margins | drift within each margin | within every margin, largest -7.0 ps under it at the clock tree (L14) | L14 |
-| routing and DRC | no violation | lane 0 router and 0 DRC violations (L14, L15); top 0 router violations (T31, T30, T21), drc passes on 379 of 1,891 windows (T21) | L15, T31, T30, T21 |
+| routing and DRC | no violation | lane 0 router and 0 DRC violations (L14, L15); top 0 router violations (T31, and T31's ECO with a full route), no global-route overflow (T33), drc passes on 379 of 1,891 windows (T21) | L15, T31, T33, T21 |
 | size | about 209,000 cells, 32 SRAMs | 428,724 cells, 24 SRAMs (six lanes) | L1 |
 | sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 27 checks (L14, and L15 from an empty build); top SIGNOFF FAIL, open: slack, clocks, electrical, gatesim, structure, crossings, levels (T21) | L15, T21 |
 
@@ -73,25 +80,28 @@ af92ae3 and run again by CI at a795f4d, cb875d1 and 16feaa0.
 Closed:
 
 - the specification (doc/spec.rst), the interface datasheet (doc/interface.rst) and the design review table (doc/design_review.rst);
-- the bit-exact reference model and the RTL of both levels, with LANES = 6 set from the first synthesis; the RTL is frozen at commit 36cb993 (spec section 11.4), with a lane outline of 190.512 x 128.79 um (24,536.0 um2) and a top outline of 601.56 x 300.78 um (180,937.2 um2), and seven changes after the freeze, each with its reason from a run (spec section 11.4): the fifth, the handshake pops and pushes of the stream unit and the ingest and the ingest's output register (T21's global route, commit 0575cb3), and the sixth, a third reset stage of one register per core unit and lane plus two that gate the handshake ports, with the synchronizer clocked with the other registers (T21's sign-off and T23's placement, commits 6a97f80 and 3a43488), and the seventh, the EC port register loaded on `!ec_valid_q || ec_ready` behind its gate (T27's global route, commit b6acb4a); bench, coverage, mutants and the four-state reset simulation pass on both (runs/function.rst), and T30's global route is built from them, not yet routed;
+- the bit-exact reference model and the RTL of both levels, with LANES = 6 set from the first synthesis; the RTL is frozen at commit 36cb993 (spec section 11.4), with a lane outline of 190.512 x 128.79 um (24,536.0 um2) and a top outline of 601.56 x 300.78 um (180,937.2 um2), and eight changes after the freeze, each with its reason from a run (spec section 11.4): the fifth, the handshake pops and pushes of the stream unit and the ingest and the ingest's output register (T21's global route, commit 0575cb3), and the sixth, a third reset stage of one register per core unit and lane plus two that gate the handshake ports, with the synchronizer clocked with the other registers (T21's sign-off and T23's placement, commits 6a97f80 and 3a43488), the seventh, the EC port register loaded on `!ec_valid_q || ec_ready` behind its gate (T27's global route, commit b6acb4a), and the eighth, a third-stage reset register for each lane's station in the decision unit (T32's global route, commit f4d3079); bench, coverage, mutants and the four-state reset simulation pass on each (runs/function.rst; survivor 103 of the eighth is argued there), and T33's global route is built from the eighth;
 - the lane bench and the top bench pass, with coverage and mutants at both levels (survivors argued in runs/function.rst), run by CI at commit af92ae3;
 - the lane, signed off as run L14 and again as L15 from an empty build on a new machine, with the same figures (SIGNOFF PASS, 27 checks, among them rtl, electrical, routing, drc, lvs, ir, slack, clocks, crossings, power, gatesim and equiv), with its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) written from that database, one corner a session;
 - the lane's own checks on L14's and on L15's final database, run by `make checks-lane`: SLVT share (0.36%), layer RC (2.4%), pre-route against extracted slack (92.4%), stage margins, scan shift (2 of 2 chains, 9,957 scan flops) and the four-state reset simulation at both levels;
 - the lane's routed ECO as a stage of its own on the router's database: on L14 it swapped two drivers to SLVT, split the two 107- and 126-load nets that still missed the slew limit, and, after a first try stopped with DRT-1231 on two untouched scan-enable pins, routed them with those pins' nets in its second try without a violation (runs/lane_route.rst, L14);
 - the top's placement meets setup at SS with the handshake and mark pins in the middle of each bus (T26: +21.8 ps; T25 missed by 20.6 ps with `ec_ready` at the bus's east end);
-- the top's clock tree delays every early leaf to the latest, the port registers to the SDC's reference register and the lanes to the top's registers, and balances cfg_clk to core_clk at the crossing registers within 30 ps at SS and FF with a last buffer beside its root (T30: -11.8 and +28.3 ps);
+- the top's clock tree delays every early leaf to the latest, the port registers to the SDC's reference register and the lanes to the top's registers, and balances cfg_clk to core_clk at the crossing registers within 30 ps at SS and FF with a last buffer beside its root (T30: -11.8 and +28.3 ps; T33: -29.4 and +26.9 ps);
 - the top's global route on L14's final views meets setup and hold without overflow (T30: 0.0 ps, TNS 0, hold +8.8 ps, read again; runs/top_route.rst, T30), and its detailed route converges to 0 violations in 3 h 17 min at 8 threads (T30 routed);
-- the top's flow up to detailed routing runs on implementation views of the lane's global-route database, beside the lane's detailed route and routed ECO; L15's hand-off abstract is byte for byte the implementation abstract (`make top-final-views`), and T31 reached its routed database 3 h after the lane's global route had ended; waiting for the lane's hand-off views, which came 2 h 48 min after that global route, would have put it near 6 h;
-- CI passed at commits cb875d1 and 16feaa0, run in a fresh clone with an empty HOME (4 passed, 0 failed, 20 minutes each): function checks of both levels, the lane flow through placement and the early sign-off of both levels. Later commits change records, pending rows and the README only.
+- every top stage from synthesis on reads the lane's hand-off views, and the top has a layer set-up of its own (commit bbccfe4): on T31's global route the implementation views of the lane had hidden 24.9 ps of hold, and the top's own C brought the median gap between extracted and estimated setup slack of the 300 worst endpoints from -20.3 to -6.3 ps (runs/top_route.rst, Drift from T31's global route to its extraction); the design carries the library's 320 ps transition limit, so that repair sees lane pins and ports;
+- T33, the current flow, meets setup (+0.09 ps) and hold (+9.6 ps) at global route with no overflow and cfg_clk within 30 ps of core_clk at the crossings (runs/top_route.rst, T33);
+- CI passed at commits cb875d1 and 16feaa0, run in a fresh clone with an empty HOME (4 passed, 0 failed, 20 minutes each): function checks of both levels, the lane flow through placement and the early sign-off of both levels. CI_PENDING
 
 Open:
 
-- The top is not signed off. T31's router database (0 violations) is the routed ECO's start; the ECO read -70.0 ps of setup, -32.4 ps of hold, 121 slew pins and 53 register clock pins over 55 ps at TT (worst 107.3 ps, on two gated core_clk leaves and three cfg_clk nets), repaired them on estimates with Vt swaps, 12 clock buffers, 31 slew splits, 376 resized cells and 704 hold buffers, and routed 3,515 nets again (runs/top_route.rst, T31 routed ECO). Its first three tries each stopped in the first iteration of the detailed route on one scan-enable pin without access point (DRT-1231) on a net that it had not touched, and the fourth was stopped by hand when the session ended; it writes no database until it ends. The stage now routes all 186 scan-enable nets again in its first round (a dry run listed them; no routed run yet), and `make top-eco` runs it again from the router's database.
-- T31's clock tree left cfg_clk 33.7 ps after core_clk at the crossing registers at FF (FLW-0955), 3.7 ps over the 30 ps allowed; T30 was within it (+28.3 ps) on L14's final views.
-- Global route is optimistic on the top's long data nets and pessimistic on its clock nets: the worst routed path lost 79 ps against its global-route estimate in T30 (runs/top_route.rst, Where the routed top lost its setup), and T31's worst setup slack went from -0.23 ps at global route to -70.0 ps extracted (T31 routed ECO); T31's paths have not been compared. No margin or layer set-up of the top's own covers that yet; the routed ECO repairs it, at the cost of a detailed route over the whole top a round.
+- The top is not signed off. T33 (the current flow) was in detailed routing when this README was last updated; its routed ECO, finish, views and sign-off follow.
+- The top's routed ECO has no working form yet. Routing only the changed nets stopped T31's ECO five times on register SE or SI pins without access point (DRT-1231) on nets that it had not touched. Routing the whole die again on its guides after the repairs (the stage's form since commit 986f110) routed T31 to 0 violations in 1 h 48 min with every clock pin within its limit, but read -205.3 ps of setup against the repairs' estimates (worst on a lane's read-address copy), and the routed database of that round was not kept, so the cause is not known. The stage now keeps each round's database (commit 2d5de5e).
+- T31's clock tree left cfg_clk 33.7 ps after core_clk at the crossing registers at FF (FLW-0955) and T32's 30.5 ps; T33's is within the 30 ps at the clock tree (+26.9 ps at FF), with 3 ps to spare, and its routed figure is not yet known.
+- Global route is optimistic on the top's long data nets, and its estimate misreads some clock nets: T31's worst setup path gained 88 ps on a chain of three long-wire repeaters, and its worst hold path lost 45 ps in its launch clock, whose tree nets read about half of the estimated capacitance (runs/top_route.rst, Drift from T31's global route to its extraction). The top's own layer set-up takes two thirds of the median drift away; the rest is left to the routed ECO.
+- Repair leaves 38 ports over the 320 ps transition limit on T33's global route (29 `s_axil_rdata`, 9 `scan_out`). Their port buffers sit far from the ports (`scan_out_buffer_14` 394 um from `scan_out[14]`, `output511` 197 um from `s_axil_rdata[0]`), and repair_design run again on that global route in a probe repaired 2 of the 40 nets; why it leaves the rest has not been found, and placing the port buffers at their ports is the change that this points to.
 - The top's routed ECO holds register clock pins to 55 ps at TT (sign-off's limit is 60 ps), by splitting leaf nets behind new buffers; whether the split leaves meet the limit once routed is not yet known.
 - T21's sign-off items (runs/top_route.rst, T21 sign-off) stay open until the top is signed off again. On T30's global-route netlist (a `signoff run --only` on a copy of the configuration, no sign-off) the gate-level bench passed 22 of 22 items and crossings 4 of 4, and structure found 22 unread AXI inputs that the specification leaves unread (address bits [1:0], protection types, write strobes, write data [31:24]), now listed. Flat timing and the scan shift of a final top (on T27's global-route netlist all 15 chains shift) wait for the routed top.
-- On a free machine the lane takes 3 h 20 min from synthesis to its hand-off views (L15) and the top 3 h from the lane's global route to its own routed database beside it (T31), but the top's routed ECO, final report, views and sign-off follow, so `make signoff` from an empty build/ has not been run to its end in one session.
+- On a free machine the lane takes 3 h 20 min from synthesis to its hand-off views (L15). The top now starts from those views and takes about 1 h 20 min to its global route (T33) and 1 h 50 min for a detailed route of the whole die; its routed ECO, final report, views and sign-off follow, so `make signoff` from an empty build/ takes more than one session and has not been run to its end.
 - The lane flow has no fanout cap, so nets of 100 loads and more reach routing and need the routed ECO's split.
 - The lane is 2.8 times the requirements' estimate of 24,000 cells, so the block holds 24 SRAMs instead of 32.
 - The locked planned sizes (48,000 cells a lane, 34,000 for the top) are twice the requirements' estimates (24,000 and 17,000). The size check passes against the locked figures; against the requirements' estimates the lane would fail.
@@ -110,14 +120,13 @@ ASAP7 platform of OpenROAD-flow-scripts.
 | `make ci` | the test command: function checks, lane flow through placement, early sign-off of both levels |
 | `make lane-place`, `make lane-grt`, `make lane-route`, `make lane-eco`, `make lane-finish`, `make lane-views` | lane flow stages (global route, detailed route and the routed ECO each a stage of its own) and its views for the top |
 | `make checks-lane` | the project's own checks on the routed lane |
-| `make top-lane-views` | implementation views of the lane's global-route database (LEF, Liberty at SS, TT and FF), on which the top is built up to detailed routing |
-| `make top-place`, `make top-grt`, `make top-drt`, `make top-eco`, `make top-finish`, `make top-views` | top flow stages (as the lane's) and its views; from the routed ECO on they load the lane's hand-off views, and `top-final-views` stops them when a view is missing or the lane's two abstracts differ |
+| `make top-place`, `make top-grt`, `make top-drt`, `make top-eco`, `make top-finish`, `make top-views` | top flow stages (as the lane's) and its views, all on the lane's hand-off views, which `top-final-views` checks before the routed ECO |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project checks |
 
 `build/` holds every result and is rebuilt from the committed files. A stage
-reruns only when the content of its inputs changes. Once `make lane-grt` has
-ended, `make top-drt` can run beside `make lane-views` in a second make, since
-the top needs the lane's hand-off views only from its routed ECO on.
+reruns only when the content of its inputs changes; the lane's hand-off
+views are written again only when the content of their sources changes. The
+top's stages start once the lane's views exist.
 
 ## Layout of the repository
 
