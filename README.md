@@ -90,7 +90,7 @@ Closed:
 - the top's global route on L14's final views meets setup and hold without overflow (T30: 0.0 ps, TNS 0, hold +8.8 ps, read again; runs/top_route.rst, T30), and its detailed route converges to 0 violations in 3 h 17 min at 8 threads (T30 routed);
 - every top stage from synthesis on reads the lane's hand-off views, and the top has a layer set-up of its own (commit bbccfe4): on T31's global route the implementation views of the lane had hidden 24.9 ps of hold, and the top's own C brought the median gap between extracted and estimated setup slack of the 300 worst endpoints from -20.3 to -6.3 ps (runs/top_route.rst, Drift from T31's global route to its extraction); the design carries the library's 320 ps transition limit, so that repair sees lane pins and ports;
 - T33, the current flow, meets setup (+0.09 ps) and hold (+9.6 ps) at global route with no overflow and cfg_clk within 30 ps of core_clk at the crossings (runs/top_route.rst, T33);
-- CI passed at commits cb875d1 and 16feaa0, run in a fresh clone with an empty HOME (4 passed, 0 failed, 20 minutes each): function checks of both levels, the lane flow through placement and the early sign-off of both levels. CI_PENDING
+- CI passed at commits cb875d1, 16feaa0 and eab0d44 (the merge of the current flow and the eighth RTL change), run in a fresh clone with an empty HOME (4 passed, 0 failed, 19 to 20 minutes each): function checks of both levels, the lane flow through placement and the early sign-off of both levels. Later commits change the top's routed ECO stage, which CI does not run, the records and this README.
 
 Open:
 
