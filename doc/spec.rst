@@ -1228,6 +1228,29 @@ The C scale is measured on the same database that it is then compared
 with, so the first lane run built with it is the first real test of the
 set-up.
 
+The top's wiring differs from the lane's: long buses in the channels on
+M4, M6 and M7, and sparse low layers. On run T31's routed top, read by
+wire segment in the same way, the lane's C was 5.9%, 2.2%, 10.4% and
+19.3% below OpenRCX on M2, M3, M4 and M6, and 9.4% and 11.7% above on M5
+and M7. The top's stages therefore use a set-up of their own
+(``layer_rc_top.tcl``, from the same script), whose C per um is the one
+extracted on T31:
+
+=====  ==========  ==========  =========
+layer  C scale     R (ohm/um)  C (fF/um)
+=====  ==========  ==========  =========
+M2     1.102       29.71       0.1750
+M3     0.940       31.29       0.1545
+M4     1.105       18.04       0.2071
+M5     0.751       18.99       0.1413
+M6     1.234       11.88       0.2201
+M7     0.895       12.51       0.1756
+=====  ==========  ==========  =========
+
+Like the lane's, this scale is measured on the database that it would be
+compared with; a routed top built with it (T33 and later) is its first
+test.
+
 15.6 Stage margins
 ------------------
 
