@@ -95,7 +95,7 @@ Closed:
 Open:
 
 - The top is not signed off. T33 (the current flow) was in detailed routing when this README was last updated; its routed ECO, finish, views and sign-off follow.
-- The top's routed ECO has no working form yet. Routing only the changed nets stopped T31's ECO five times on register SE or SI pins without access point (DRT-1231) on nets that it had not touched. Routing the whole die again on its guides after the repairs (the stage's form since commit 986f110) routed T31 to 0 violations in 1 h 48 min with every clock pin within its limit, but read -205.3 ps of setup against the repairs' estimates (worst on a lane's read-address copy), and the routed database of that round was not kept, so the cause is not known. The stage now keeps each round's database (commit 2d5de5e).
+- The top's routed ECO has no working form yet. Routing only the changed nets stopped T31's ECO five times on register SE or SI pins without access point (DRT-1231) on nets that it had not touched. Routing the whole die again on its guides after the repairs (the stage's form since commit 986f110) routed T31 to 0 violations in 1 h 48 min with every clock pin within its limit, but read -205.3 ps of setup against the repairs' estimates. The round's netlist, rebuilt by a dry run and timed with its extracted SPEF, reads the same: the worst paths cross the die into the lanes' read-address copies, the FF ingest entries and the EC port register, and the worst runs through the round's own repair buffers on a tree that goes west over lane 0 and back east along the channel, with a repair net of twice the capacitance that its span needs (runs/top_route.rst, Where T31's full-route round lost its setup). Its routed wires were not kept; the stage now keeps each round's database (commit 2d5de5e).
 - T31's clock tree left cfg_clk 33.7 ps after core_clk at the crossing registers at FF (FLW-0955) and T32's 30.5 ps; T33's is within the 30 ps at the clock tree (+26.9 ps at FF), with 3 ps to spare, and its routed figure is not yet known.
 - Global route is optimistic on the top's long data nets, and its estimate misreads some clock nets: T31's worst setup path gained 88 ps on a chain of three long-wire repeaters, and its worst hold path lost 45 ps in its launch clock, whose tree nets read about half of the estimated capacitance (runs/top_route.rst, Drift from T31's global route to its extraction). The top's own layer set-up takes two thirds of the median drift away; the rest is left to the routed ECO.
 - Repair leaves 38 ports over the 320 ps transition limit on T33's global route (29 `s_axil_rdata`, 9 `scan_out`). Their port buffers sit far from the ports (`scan_out_buffer_14` 394 um from `scan_out[14]`, `output511` 197 um from `s_axil_rdata[0]`), and repair_design run again on that global route in a probe repaired 2 of the 40 nets; why it leaves the rest has not been found, and placing the port buffers at their ports is the change that this points to.
