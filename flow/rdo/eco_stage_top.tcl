@@ -108,6 +108,8 @@ proc eco_top_port_buffers {block cell threshold_ps} {
     return $added
 }
 
+set ::eco_top_routed_rounds 0
+
 proc eco_top_figures {} {
     return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
                 [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
@@ -208,6 +210,7 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
         # round read 135 ps below its repairs' estimates, and with no
         # database left the cause could not be read.
         write_db $::env(RESULTS_DIR)/5_2_eco_r${round}.odb
+        set ::eco_top_routed_rounds $round
     }
     eco_extract $spef
     lassign [eco_top_figures] setup hold slews caps
@@ -223,8 +226,12 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
 # whole, and sign-off reads what the ECO did not fix.
 if {[catch {eco_top_run $eco_block $eco_rounds_asked $eco_hold_margin $eco_spef $eco_drt_args \
                 $eco_clock_limit $eco_clock_cluster $eco_clock_cell} eco_message]} {
-    if {![design_is_routed]} {
-        utl::error FLW 976 "ECO stopped with the design not fully routed: $eco_message"
+    # A stop before the first round's detailed route leaves the router's
+    # database unrepaired but routed; that is a failure of the stage too
+    # (a dry run on T33 stopped with STA-2204 in its first round and would
+    # otherwise have passed).
+    if {![design_is_routed] || $::eco_top_routed_rounds == 0} {
+        utl::error FLW 976 "ECO stopped before a routed round, or with the design not fully routed: $eco_message"
     }
     utl::warn FLW 993 "ECO stopped: $eco_message"
 }
