@@ -61,7 +61,7 @@ T29  top    clock tree      -0.04   \-      -38.6   \-        \-      \-      to
 T30  top    detailed route  -75.1   \-      -27.3   0         0       \-      top_route.rst
 T31  top    detailed route  -70.0   \-      -32.4   0         0       \-      top_route.rst
 T32  top    global route    -85.3   -202.1  +9.6    0         \-      \-      top_route.rst
-T33  top    global route    +0.09   0       +9.6    0         \-      \-      top_route.rst
+T33  top    detailed route  -54.7   \-      -20.6   0         0       \-      top_route.rst
 I1   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 I2   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 ===  =====  ==============  ======  ======  ======  ========  ======  ======  ==============

@@ -46,8 +46,10 @@ The block is **not signed off**: the lane is, the top is not.
   T31 ECO with a full route). The current flow, T33 (commit f4d3079, on
   L15's hand-off views from synthesis, with the top's own layer set-up),
   met setup (+0.09 ps) and hold (+9.6 ps) at global route with no
-  overflow, and was in detailed routing when this README was last
-  updated (runs/top_route.rst, T33).
+  overflow, and was detail-routed to 0 violations in 1 h 22 min; its
+  router database reads -54.7 ps of setup and -20.6 ps of hold extracted,
+  and the routed ECO's first dry run on it stopped on a port in its slew
+  step (runs/top_route.rst, T33 routed).
 
 The figures below come from the runs named in the last column, whose
 records are in runs/. The function figures were measured by CI at commit
@@ -94,7 +96,7 @@ Closed:
 
 Open:
 
-- The top is not signed off. T33 (the current flow) was in detailed routing when this README was last updated; its routed ECO, finish, views and sign-off follow.
+- The top is not signed off. T33 (the current flow) is detail-routed (extracted -54.7 ps setup, -20.6 ps hold, 84 slew pins, 63 clock pins over 55 ps); its routed ECO, finish, views and sign-off follow. The ECO's slew step takes the ports that the design's transition limit now flags for pins and stops (STA-2204); that is not yet fixed.
 - The top's routed ECO has no working form yet. Routing only the changed nets stopped T31's ECO five times on register SE or SI pins without access point (DRT-1231) on nets that it had not touched. Routing the whole die again on its guides after the repairs (the stage's form since commit 986f110) routed T31 to 0 violations in 1 h 48 min with every clock pin within its limit, but read -205.3 ps of setup against the repairs' estimates. The round's netlist, rebuilt by a dry run and timed with its extracted SPEF, reads the same: the worst paths cross the die into the lanes' read-address copies, the FF ingest entries and the EC port register, and the worst runs through the round's own repair buffers on a tree that goes west over lane 0 and back east along the channel, with a repair net of twice the capacitance that its span needs (runs/top_route.rst, Where T31's full-route round lost its setup). Its routed wires were not kept; the stage now keeps each round's database (commit 2d5de5e).
 - T31's clock tree left cfg_clk 33.7 ps after core_clk at the crossing registers at FF (FLW-0955) and T32's 30.5 ps; T33's is within the 30 ps at the clock tree (+26.9 ps at FF), with 3 ps to spare, and its routed figure is not yet known.
 - Global route is optimistic on the top's long data nets, and its estimate misreads some clock nets: T31's worst setup path gained 88 ps on a chain of three long-wire repeaters, and its worst hold path lost 45 ps in its launch clock, whose tree nets read about half of the estimated capacitance (runs/top_route.rst, Drift from T31's global route to its extraction). The top's own layer set-up takes two thirds of the median drift away; the rest is left to the routed ECO.
