@@ -127,14 +127,17 @@ set_input_delay {*}$cfg_outside -min 0 $cfg_scan_in
 set_output_delay {*}$cfg_outside -max 909 $cfg_scan_out
 set_output_delay {*}$cfg_outside -min 0 $cfg_scan_out
 
-# Left free in the flow, scan_en keeps its hold checks for repair. Its setup
-# is dropped there, because it only changes in shift mode, which the shift
-# constraints time at 10 ns. Each lane's scan_en alone takes 1.7 ns to its
-# flops at SS.
+# Left free in the flow, scan_en keeps its hold checks for repair.
 if {$scan_enable_free} {
     set_input_delay {*}$core_outside -max 455 [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-    set_false_path -setup -from [get_ports scan_en]
+    if {![info exists ::env(RDO_VIEWS)]} {
+        # scan_en switches only between the last shift edge and the capture
+        # edge, one 10 ns shift period apart. The shift constraints leave it
+        # free and time it against that period, so its setup is dropped
+        # here. The hand-off views keep its setup arcs.
+        set_false_path -setup -from [get_ports scan_en]
+    }
 }
 
 # ==========================================================================

@@ -11,12 +11,14 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Scan enable
 # Held low in functional mode. The flow leaves it free (RDO_SCAN_EN_FREE) so
-# that the shift paths get hold repair alongside the functional ones. Its
-# own setup is then dropped in the flow, because scan_en only changes in
-# shift mode, whose 10 ns period the shift constraints time.
+# that the shift paths get hold repair alongside the functional ones.
 if {![info exists ::env(RDO_SCAN_EN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
-} else {
+} elseif {![info exists ::env(RDO_VIEWS)]} {
+    # scan_en switches only between the last shift edge and the capture
+    # edge, one 10 ns shift period apart. The shift constraints leave it
+    # free and time it against that period, so its setup is dropped here.
+    # The hand-off views keep its setup arcs for the top's shift mode.
     set_false_path -setup -from [get_ports scan_en]
 }
 

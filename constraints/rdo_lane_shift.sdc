@@ -10,8 +10,9 @@ set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Scan enable
-# Held high, so every scan flop shifts from SI.
-set_case_analysis 1 [get_ports scan_en]
+# Left free, so that its path to the scan flops and clock gates is timed
+# against the shift period. The tester switches it between the last shift
+# edge and the capture edge.
 
 # ==========================================================================
 # Drivers, loads and derates

@@ -17,13 +17,6 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # ==========================================================================
-# Mode
-# ==========================================================================
-
-# Shift mode: every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
-
-# ==========================================================================
 # Electrical environment
 # ==========================================================================
 
@@ -91,6 +84,13 @@ set_input_delay {*}$cfg_outside -max 5000 $cfg_scan_in
 set_input_delay {*}$cfg_outside -min 0 $cfg_scan_in
 set_output_delay {*}$cfg_outside -max 5000 $cfg_scan_out
 set_output_delay {*}$cfg_outside -min 0 $cfg_scan_out
+
+# scan_en is left free, so that its path to every scan flop and clock gate
+# is timed against the shift period. The tester switches it between the
+# last shift edge and the capture edge, within half the shift period like
+# the scan inputs.
+set_input_delay {*}$core_outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # ==========================================================================
 # Resets

@@ -126,8 +126,8 @@ reason = "the reset synchronizers are not scan flops, so shift mode keeps the fu
 # on the cfg_clk chain), so their paths stay timed; half a period on the
 # core_clk chains left scan_in 148 ps short of a lane's scan_in at SS after
 # the clock tree (run T3). In shift mode the neighbours keep their
-# functional budgets, and the tester drives and samples each chain within
-# half the 10 ns shift period.
+# functional budgets, and the tester drives scan_en and each chain, and
+# samples each chain, within half the 10 ns shift period.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
@@ -165,7 +165,7 @@ input_ns  = [0.0, 0.910]
 output_ns = [0.0, 0.910]
 
 [[timing.port]]
-name      = ["scan_in*", "scan_out*"]
+name      = ["scan_en", "scan_in*", "scan_out*"]
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
