@@ -773,10 +773,10 @@ set offsets [crossing_offsets $cfg_pins $core_pins]
 dict for {corner offset} $offsets {
     utl::info FLW 954 [format "core_clk minus cfg_clk at the crossing registers, %s: %.1f ps after %d buffers" \
         $corner $offset $added]
-    # Reported, not a stop: the stage then still gives a database whose
-    # global route shows the rest of the timing.
+}
+dict for {corner offset} $offsets {
     if {abs($offset) > $allowed_ps} {
-        utl::warn FLW 955 [format "cfg_clk is %.1f ps off core_clk at the crossing registers (%s), over the %.0f ps allowed" $offset $corner $allowed_ps]
+        utl::error FLW 955 [format "cfg_clk is %.1f ps off core_clk at the crossing registers (%s), over the %.0f ps allowed" $offset $corner $allowed_ps]
     }
 }
 
