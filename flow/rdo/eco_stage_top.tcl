@@ -44,6 +44,38 @@ source [file join $eco_here .. scripts eco_route.tcl]
 set ::env(RDO_ECO_ROUNDS) $eco_rounds_asked
 source [file join $eco_here eco_clock.tcl]
 
+# The top's slew report lists output ports too (the design's 320 ps
+# limit), which eco_route.tcl's procedure takes for instance pins: T33's
+# dry run stopped there with STA-2204 at scan_out[14]. This copy leaves
+# ports out. Their nets get a buffer at the port (eco_top_port_buffers)
+# and then repair_design, so the Vt swap and the split see only pins.
+proc eco_slew_violators {} {
+    set block [ord::get_db_block]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 4
+    set text [sta::redirect_string_end]
+    set by_net [dict create]
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*" $line] || [regexp {^-+$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin_name]} {
+            error "unparsed line in the slew report: '$line'"
+        }
+        if {[string first / $pin_name] < 0 && [$block findBTerm $pin_name] ne "NULL"} {
+            continue
+        }
+        set pin [get_pins $pin_name]
+        set net [get_nets -of_objects $pin]
+        set net_name [get_full_name $net]
+        if {![dict exists $by_net $net_name] || $pin_name ni [dict get $by_net $net_name]} {
+            dict lappend by_net $net_name $pin_name
+        }
+    }
+    return $by_net
+}
+
 # Setup is repaired to a margin (in the Liberty's unit, ps), since the
 # nets that a round routes again are timed on global-route estimates until
 # the next extraction: T30's first round left -0.38 ps on such estimates,
