@@ -698,8 +698,10 @@ requests during the reset are ignored. The SRAMs are not cleared.
 ========
 
 Every flip-flop except the reset synchronizers is a scan flip-flop. In the
-shift mode both clocks run at 100 MHz and ``scan_en`` is held at 1. The
-chains of the top are connected as follows.
+shift mode both clocks run at 100 MHz and ``scan_en`` is held at 1. It
+switches between the last shift edge and the capture edge, and must reach
+every scan flip-flop within one shift period. The chains of the top are
+connected as follows.
 
 ==================================  =============================================
 scan ports                          chain

@@ -1062,7 +1062,7 @@ item                       value
 =========================  ====================================================
 ``core_clk``               909 ps
 ``cfg_clk``                1,818 ps, rising edges aligned with ``core_clk``
-shift mode                 10 ns on both clocks, ``scan_en`` at 1
+shift mode                 10 ns on both clocks, ``scan_en`` timed against the period
 setup uncertainty          27 ps
 hold uncertainty           8 ps
 derates                    0.95 early and 1.05 late, on cells and nets
