@@ -174,8 +174,9 @@ export HOLD_SLACK_MARGIN      = 10
 # lay 0.51 um north of the gcell that the router had counted.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
-# M7 capacity over the lanes, which the router halves by itself
-export PRE_GLOBAL_ROUTE_TCL = $(RDO_FLOW)/pre_grt.tcl
+# M7 capacity over the lanes, which the router halves by itself, and
+# buffers at the output ports
+export PRE_GLOBAL_ROUTE_TCL = $(RDO_FLOW)/pre_grt_stage.tcl
 
 # The global router's M8 (no capacity, see fastroute.tcl) is taken away
 # again before detailed routing.

@@ -47,7 +47,7 @@ source [file join $eco_here eco_clock.tcl]
 # The top's slew report lists output ports too (the design's 320 ps
 # limit), which eco_route.tcl's procedure takes for instance pins: T33's
 # dry run stopped there with STA-2204 at scan_out[14]. This copy leaves
-# ports out. Their nets get a buffer at the port (eco_top_port_buffers)
+# ports out. Their nets get a buffer at the port (port_buffers.tcl)
 # and then repair_design, so the Vt swap and the split see only pins.
 proc eco_slew_violators {} {
     set block [ord::get_db_block]
@@ -108,37 +108,9 @@ proc eco_top_clear_signal_wires {block} {
     return $count
 }
 
-# Output ports whose transition is within the flow's slew margin of the
-# design's 320 ps limit, or over it, get a buffer at the port. The flow's
-# port buffers can sit far from their ports, and repair_design leaves such
-# nets: on T33's global route, scan_out_buffer_14 stood 394 um from
-# scan_out[14] and output511 197 um from s_axil_rdata[0], and of 40 pins
-# over the limit, repair_design run again repaired 2. A buffer at each port
-# makes the long wire an inner net, which repair_design then buffers
-# (probe on T33's global route: 40 pins over the limit, 11 after 27 port
-# buffers and repair_design). The buffer sits 2 um inside the core at the
-# port's position; insert_buffer stopped with signal 8 in the detailed
-# placer until the session had legalized once, so the caller legalizes
-# first.
-proc eco_top_port_buffers {block cell threshold_ps} {
-    set core [$block getCoreArea]
-    set inset [expr {2 * [$block getDbUnitsPerMicron]}]
-    set added 0
-    foreach port [get_ports -filter "direction==output"] {
-        set slew [get_property $port slew_max]
-        if {$slew eq "" || $slew < $threshold_ps} continue
-        set bterm [$block findBTerm [get_full_name $port]]
-        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
-        set box [$bterm getBBox]
-        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
-        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
-        insert_buffer -buffer_cell $cell -load_pins [list $port] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name eco_port_buf_$added
-        incr added
-    }
-    return $added
-}
+# Output ports within the slew margin of the design's limit get a buffer
+# at the port (port_buffers.tcl), as in the routing stage.
+source [file join $eco_here port_buffers.tcl]
 
 set ::eco_top_routed_rounds 0
 
@@ -185,7 +157,7 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
         if {$slews > 0} {
             detailed_placement
             set threshold [expr {320.0 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
-            set ports [eco_top_port_buffers $block BUFx4_ASAP7_75t_R $threshold]
+            set ports [port_buffers $block BUFx4_ASAP7_75t_R $threshold eco$round]
             utl::info FLW 1160 [format "ECO round %d: %d output ports over %.0f ps buffered at the port" $round $ports $threshold]
             set split [eco_split_slew $block]
             utl::info FLW 988 "ECO round $round: $split nets split for slew"
