@@ -240,9 +240,9 @@ once both of its output streams have transferred their last beat.
 
 With inputs always valid and outputs always ready, a CU takes at most 465
 ``core_clk`` cycles. The requirement is one CU every 800 cycles. The top
-workload run prints this figure as ``FIGURE cycles_per_cu N``, where ``N``
-is the number of cycles from the transfer of the first header on ``mc_*``
-to the transfer of the last ``ec_last``, divided by the number of CUs.
+workload run prints this figure as ``FIGURE cycles_per_cu N``. ``N`` is the
+mean number of cycles between the transfers of successive ``ec_*`` headers,
+over ten CUs back to back.
 
 6. Control and Status Registers
 ===============================
@@ -334,7 +334,7 @@ and ``cfg_clk`` is half of ``core_clk``.
 
 Each reset input is asynchronous and active low. It is synchronized in its
 own domain by two flip-flops, for assertion and for release, and the
-synchronizer output resets the other flip-flops of the domain and gates
+synchronizer output resets the other flip-flops of the cfg domain and gates
 its handshake outputs. The table counts rising edges of the domain's clock,
 edge 1 being the first at which the reset input is sampled at its new level.
 
@@ -348,20 +348,25 @@ edge  assertion                                            release
 4     no transfer until the release                        earliest edge at which a transfer completes
 ====  ===================================================  ==================================================
 
-A transfer that completes at edge 1 or 2 of the assertion is lost with the
-rest of the domain's state. Each reset must be held low for at least four
-edges of its clock, with the clock running. A testbench should change a
-reset input between clock edges, because a change close to an edge can
-add one edge to these counts.
+In the core domain a third register stage (specification section 8) adds
+one edge to every count of this table, and the output first and last marks
+fall one edge after ``ec_valid`` and ``lf_valid``.
+
+A transfer that completes at edge 1 or 2 of the assertion, or at edge 3 in
+the core domain, is lost with the rest of the domain's state. Each reset
+must be held low for at least four edges of its clock, with the clock
+running. A testbench should change a reset input between clock edges,
+because a change close to an edge can add one edge to these counts.
 
 7.3 Power-up
 ------------
 
 Both resets are asserted at power-up with both clocks running, in either
 order, and released in either order. Handshake outputs are 0 after edge 2
-of the assertion, and all control outputs are defined after edge 3. The SRAM
-contents are undefined after power-up, and a word is read only after a CU
-has written it.
+of the assertion in the cfg domain and after edge 3 in the core domain, and
+all control outputs are defined one edge later. The SRAM contents are
+undefined after power-up, and a word is read only after a CU has written
+it.
 
 8. Special Cases
 ================
@@ -382,7 +387,7 @@ core reset alone                  core ports idle, registers stay, unfinished CU
                                   inputs resynchronize on first marks
 cfg reset alone                   AXI idle, registers return to reset values, owed
                                   responses dropped, core continues
-access right after a reset        accepted at edge 4 or later and carried out in full
+access right after a reset        accepted after the release and carried out in full
 framing error                     flag set, started CU made void, both inputs
                                   resynchronize
 output stall during stream-out    no beat lost, inputs held back through the interlock
@@ -488,18 +493,18 @@ slave keeps serving. The state of the ports is listed below, with the
 edges of section 7.2.
 
 ============================  ===========================================  =============================================
-ports                         during the reset, edge 3 of the assertion    after the release
-                              to edge 3 of the release
+ports                         during the reset, edge 4 of the assertion    after the release
+                              to edge 4 of the release
 ============================  ===========================================  =============================================
-``mc_ready``, ``ff_ready``    0                                            1 from edge 3 while the ingest has room
+``mc_ready``, ``ff_ready``    0                                            1 after edge 4 while the ingest has room
 ``mc_*``, ``ff_*`` inputs     ignored                                      beats dropped up to a first mark, then CU
                                                                            numbers compared (section 8.4)
 ``ec_valid``, ``lf_valid``    0                                            the next beat is the header of a CU decided
                                                                            after the release, with ``ec_first`` or
                                                                            ``lf_first``
-output first and last marks   0                                            as in normal operation
+output first and last marks   0 from edge 5 of the assertion               as in normal operation
 ``s_axil_*``                  normal                                       normal
-core-domain registers         read 0 from edge 4 of the assertion          read 0 until the core domain records a new
+core-domain registers         read 0 from edge 5 of the assertion          read 0 until the core domain records a new
                                                                            event
 cfg-domain registers          kept, and writable                           kept
 ============================  ===========================================  =============================================
@@ -535,8 +540,8 @@ waits for a dropped response.
 ------------------------------
 
 An access offered in the first cycle after a reset input rises is held by
-its source, accepted at edge 4 of the release or later, and carried out in
-full.
+its source, accepted at edge 4 of the release or later (edge 5 after a core
+reset), and carried out in full.
 
 - After a core reset, a CU whose header is offered in that cycle is taken
   whole, because recovery drops beats only up to a first mark. Its header

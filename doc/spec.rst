@@ -159,8 +159,8 @@ skip          4
 2, 3          8 + eg(mvd_x) + eg(mvd_y) + 4 * (ref_idx + 1)
 ============  ==============================================================
 
-where ``eg(v) = 4 * (2 * floor(log2(|v| + 1)) + 1)``, the length of a
-signed exponential-Golomb code.
+where ``eg(v) = 4 * (2 * floor(log2(|v| + 1)) + 1)``, the length of the
+unsigned exponential-Golomb code of ``|v|``.
 
 4.6 Distortion, edge term and cost
 ----------------------------------
