@@ -231,9 +231,11 @@ bank ``n mod 2`` of all lanes and streamed out from that bank while CU
 the interlock of section 8.9.
 
 The results registers change as follows. ``LAST_COST`` and ``LAST_WIN`` are
-updated at each decision of a CU that is not void. ``CU_COUNT`` counts a CU
-once both of its output streams have transferred their last beat.
-``VOID_COUNT`` counts a CU when it is made void.
+updated at each decision of a CU that is not void, and hold a CU's values
+before its first output beat. ``CU_COUNT`` counts a CU within 16
+``core_clk`` cycles after the later of its two last beats. ``VOID_COUNT``
+counts a void CU within 500 ``core_clk`` cycles after the beat that showed
+its error transfers.
 
 5. Throughput
 =============
@@ -260,9 +262,10 @@ The slave takes one write and one read at a time. ``s_axil_awready`` and
 ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high and no write
 response is pending. A master that presents the address alone or the data
 alone waits for the other. ``s_axil_arready`` is asserted only while no
-read response is pending. An access is accepted within four ``cfg_clk``
-cycles after its valids are high with no response pending, and its
-response is valid within two cycles after acceptance.
+read response is pending. An access is accepted at the latest at the
+fourth rising ``cfg_clk`` edge at which its valids are high with no
+response pending, and its response is valid at the latest at the second
+edge after acceptance.
 
 A write takes effect, and a read samples its register, at the same point
 after acceptance. Accesses are therefore ordered by the ``cfg_clk`` edges
@@ -453,9 +456,9 @@ unequal CU numbers on first beats                  the stream that is behind dro
 =================================================  ============================================
 
 A beat with ``*_first`` inside a CU is judged by its first mark alone. A
-framing error sets the stream's bit in ``STATUS`` (bit 0 for
-``mc_*``, bit 1 for ``ff_*``). For unequal CU numbers the bit of the stream
-that is behind is set. No bit is set for what happens during recovery.
+framing error sets the stream's bit in ``STATUS`` (bit 0 for ``mc_*``,
+bit 1 for ``ff_*``). For unequal CU numbers outside recovery the bit of the
+stream that is behind is set.
 
 If the lanes have started the CU (its header has been dispatched), the CU is
 completed towards the lanes with zero sample beats from the beat that
@@ -466,8 +469,13 @@ A CU that was not started is simply dropped and takes no bank. In both
 cases the next header carries ``ctx_valid`` 0.
 
 After a framing error on either stream, and after a core reset, both
-streams recover. Each stream drops beats, without checking them, until a
-beat with ``*_first``. The two CU numbers are then compared.
+streams recover. An error in a stream's next CU leaves the CU that the
+other stream is still delivering to complete, and that stream recovers
+after its last beat. A first beat that a stream delivered before the error
+is kept. Each stream drops beats, without checking them, until a beat with
+``*_first``. A beat that carries both ``*_first`` and ``*_last`` ends no
+recovery and is dropped. Whether it sets the stream's bit is free. The two
+CU numbers are then compared.
 
 =================================  =================================================
 ``(mc_cu - ff_cu) mod 4``          action
@@ -480,8 +488,10 @@ beat with ``*_first``. The two CU numbers are then compared.
 =================================  =================================================
 
 A stream that drops whole CUs drops beats up to its next first beat and
-compares again. Once the numbers are equal the CU is started and checking
-resumes.
+compares again. Once the numbers are equal the CU is started. A stream's
+beats are checked from the first beat that ends its recovery. Only the rest
+of a CU that the stream then drops whole, because its number is behind,
+goes unchecked.
 
 8.5 Core reset alone
 --------------------
@@ -557,11 +567,12 @@ reset), and carried out in full.
 
 ``ec_ready`` and ``lf_ready`` can be low for any number of cycles. Reads of
 the lanes are issued only against free entries of the output FIFOs (8
-entries or more). No beat is lost, and a held beat does not change. The
-two output streams stall independently. A long stall holds the header of a
-later CU through the bank interlock, and the inputs are then held back by
-``mc_ready`` and ``ff_ready``. Once the stall ends, each stream resumes
-where it stopped.
+entries or more). While a stream is stalled its FIFO fills, so at least
+eight beats transfer back to back once its ready returns. No beat is lost,
+and a held beat does not change. The two output streams stall
+independently. A long stall holds the header of a later CU through the
+bank interlock, and the inputs are then held back by ``mc_ready`` and
+``ff_ready``. Once the stall ends, each stream resumes where it stopped.
 
 8.9 Bank interlock
 ------------------
@@ -575,8 +586,9 @@ not hold the header two CUs later.
 With ``ec_ready`` held low from the header of CU ``n``, CU ``n + 1`` is
 still processed and the header of CU ``n + 2`` is held. ``mc_ready`` and
 ``ff_ready`` then fall once the ingest is full, a few beats into CU
-``n + 2``. The levels of CU ``n`` that arrive after the stall must match
-the model, which shows that its bank was not written again.
+``n + 2``. The ingest holds at most three beats of each stream. The levels
+of CU ``n`` that arrive after the stall must match the model, which shows
+that its bank was not written again.
 
 9. Lane Interface
 =================

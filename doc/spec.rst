@@ -369,9 +369,10 @@ stream is any of the following:
 It sets the stream's flag in STATUS.
 
 After a core reset and after a framing error, each input stream drops beats
-until a beat with ``*_first``. A beat that is in error only because it
-carries ``*_first`` is itself taken as the first beat of the next CU, and
-any other beat in error is dropped. The two streams then compare ``mc_cu``
+until a beat with ``*_first`` and without ``*_last``. A beat that carries
+``*_first`` where it is not expected is taken as the first beat of the next
+CU, whatever its other marks, unless it also carries ``*_last``. Any other
+beat in error is dropped. The two streams then compare ``mc_cu``
 and ``ff_cu``. If ``(mc_cu - ff_cu) mod 4`` is 1 or 2, frame fetch is behind
 and drops whole CUs until the numbers match. If it is 3, motion
 compensation is behind and does the same. A CU starts towards the lanes
