@@ -231,18 +231,20 @@ bank ``n mod 2`` of all lanes and streamed out from that bank while CU
 the interlock of section 8.9.
 
 The results registers change as follows. ``LAST_COST`` and ``LAST_WIN`` are
-updated at each decision of a CU that is not void. ``CU_COUNT`` counts a CU
-once both of its output streams have transferred their last beat.
-``VOID_COUNT`` counts a CU when it is made void.
+updated at each decision of a CU that is not void, and hold a CU's values
+before its first output beat. ``CU_COUNT`` counts a CU within 16
+``core_clk`` cycles after the later of its two last beats. ``VOID_COUNT``
+counts a void CU within 500 ``core_clk`` cycles after the beat that showed
+its error transfers.
 
 5. Throughput
 =============
 
 With inputs always valid and outputs always ready, a CU takes at most 465
 ``core_clk`` cycles. The requirement is one CU every 800 cycles. The top
-workload run prints this figure as ``FIGURE cycles_per_cu N``, where ``N``
-is the number of cycles from the transfer of the first header on ``mc_*``
-to the transfer of the last ``ec_last``, divided by the number of CUs.
+workload run prints this figure as ``FIGURE cycles_per_cu N``. ``N`` is the
+mean number of cycles between the transfers of successive ``ec_*`` headers,
+over ten CUs back to back.
 
 6. Control and Status Registers
 ===============================
@@ -260,9 +262,10 @@ The slave takes one write and one read at a time. ``s_axil_awready`` and
 ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high and no write
 response is pending. A master that presents the address alone or the data
 alone waits for the other. ``s_axil_arready`` is asserted only while no
-read response is pending. An access is accepted within four ``cfg_clk``
-cycles after its valids are high with no response pending, and its
-response is valid within two cycles after acceptance.
+read response is pending. An access is accepted at the latest at the
+fourth rising ``cfg_clk`` edge at which its valids are high with no
+response pending, and its response is valid at the latest at the second
+edge after acceptance.
 
 A write takes effect, and a read samples its register, at the same point
 after acceptance. Accesses are therefore ordered by the ``cfg_clk`` edges
@@ -334,7 +337,7 @@ and ``cfg_clk`` is half of ``core_clk``.
 
 Each reset input is asynchronous and active low. It is synchronized in its
 own domain by two flip-flops, for assertion and for release, and the
-synchronizer output resets the other flip-flops of the domain and gates
+synchronizer output resets the other flip-flops of the cfg domain and gates
 its handshake outputs. The table counts rising edges of the domain's clock,
 edge 1 being the first at which the reset input is sampled at its new level.
 
@@ -348,20 +351,25 @@ edge  assertion                                            release
 4     no transfer until the release                        earliest edge at which a transfer completes
 ====  ===================================================  ==================================================
 
-A transfer that completes at edge 1 or 2 of the assertion is lost with the
-rest of the domain's state. Each reset must be held low for at least four
-edges of its clock, with the clock running. A testbench should change a
-reset input between clock edges, because a change close to an edge can
-add one edge to these counts.
+In the core domain a third register stage (specification section 8) adds
+one edge to every count of this table, and the output first and last marks
+fall one edge after ``ec_valid`` and ``lf_valid``.
+
+A transfer that completes at edge 1 or 2 of the assertion, or at edge 3 in
+the core domain, is lost with the rest of the domain's state. Each reset
+must be held low for at least four edges of its clock, with the clock
+running. A testbench should change a reset input between clock edges,
+because a change close to an edge can add one edge to these counts.
 
 7.3 Power-up
 ------------
 
 Both resets are asserted at power-up with both clocks running, in either
 order, and released in either order. Handshake outputs are 0 after edge 2
-of the assertion, and all control outputs are defined after edge 3. The SRAM
-contents are undefined after power-up, and a word is read only after a CU
-has written it.
+of the assertion in the cfg domain and after edge 3 in the core domain, and
+all control outputs are defined one edge later. The SRAM contents are
+undefined after power-up, and a word is read only after a CU has written
+it.
 
 8. Special Cases
 ================
@@ -382,7 +390,7 @@ core reset alone                  core ports idle, registers stay, unfinished CU
                                   inputs resynchronize on first marks
 cfg reset alone                   AXI idle, registers return to reset values, owed
                                   responses dropped, core continues
-access right after a reset        accepted at edge 4 or later and carried out in full
+access right after a reset        accepted after the release and carried out in full
 framing error                     flag set, started CU made void, both inputs
                                   resynchronize
 output stall during stream-out    no beat lost, inputs held back through the interlock
@@ -448,9 +456,9 @@ unequal CU numbers on first beats                  the stream that is behind dro
 =================================================  ============================================
 
 A beat with ``*_first`` inside a CU is judged by its first mark alone. A
-framing error sets the stream's bit in ``STATUS`` (bit 0 for
-``mc_*``, bit 1 for ``ff_*``). For unequal CU numbers the bit of the stream
-that is behind is set. No bit is set for what happens during recovery.
+framing error sets the stream's bit in ``STATUS`` (bit 0 for ``mc_*``,
+bit 1 for ``ff_*``). For unequal CU numbers outside recovery the bit of the
+stream that is behind is set.
 
 If the lanes have started the CU (its header has been dispatched), the CU is
 completed towards the lanes with zero sample beats from the beat that
@@ -461,8 +469,13 @@ A CU that was not started is simply dropped and takes no bank. In both
 cases the next header carries ``ctx_valid`` 0.
 
 After a framing error on either stream, and after a core reset, both
-streams recover. Each stream drops beats, without checking them, until a
-beat with ``*_first``. The two CU numbers are then compared.
+streams recover. An error in a stream's next CU leaves the CU that the
+other stream is still delivering to complete, and that stream recovers
+after its last beat. A first beat that a stream delivered before the error
+is kept. Each stream drops beats, without checking them, until a beat with
+``*_first``. A beat that carries both ``*_first`` and ``*_last`` ends no
+recovery and is dropped. Whether it sets the stream's bit is free. The two
+CU numbers are then compared.
 
 =================================  =================================================
 ``(mc_cu - ff_cu) mod 4``          action
@@ -475,8 +488,10 @@ beat with ``*_first``. The two CU numbers are then compared.
 =================================  =================================================
 
 A stream that drops whole CUs drops beats up to its next first beat and
-compares again. Once the numbers are equal the CU is started and checking
-resumes.
+compares again. Once the numbers are equal the CU is started. A stream's
+beats are checked from the first beat that ends its recovery. Only the rest
+of a CU that the stream then drops whole, because its number is behind,
+goes unchecked.
 
 8.5 Core reset alone
 --------------------
@@ -488,18 +503,18 @@ slave keeps serving. The state of the ports is listed below, with the
 edges of section 7.2.
 
 ============================  ===========================================  =============================================
-ports                         during the reset, edge 3 of the assertion    after the release
-                              to edge 3 of the release
+ports                         during the reset, edge 4 of the assertion    after the release
+                              to edge 4 of the release
 ============================  ===========================================  =============================================
-``mc_ready``, ``ff_ready``    0                                            1 from edge 3 while the ingest has room
+``mc_ready``, ``ff_ready``    0                                            1 after edge 4 while the ingest has room
 ``mc_*``, ``ff_*`` inputs     ignored                                      beats dropped up to a first mark, then CU
                                                                            numbers compared (section 8.4)
 ``ec_valid``, ``lf_valid``    0                                            the next beat is the header of a CU decided
                                                                            after the release, with ``ec_first`` or
                                                                            ``lf_first``
-output first and last marks   0                                            as in normal operation
+output first and last marks   0 from edge 5 of the assertion               as in normal operation
 ``s_axil_*``                  normal                                       normal
-core-domain registers         read 0 from edge 4 of the assertion          read 0 until the core domain records a new
+core-domain registers         read 0 from edge 5 of the assertion          read 0 until the core domain records a new
                                                                            event
 cfg-domain registers          kept, and writable                           kept
 ============================  ===========================================  =============================================
@@ -535,8 +550,8 @@ waits for a dropped response.
 ------------------------------
 
 An access offered in the first cycle after a reset input rises is held by
-its source, accepted at edge 4 of the release or later, and carried out in
-full.
+its source, accepted at edge 4 of the release or later (edge 5 after a core
+reset), and carried out in full.
 
 - After a core reset, a CU whose header is offered in that cycle is taken
   whole, because recovery drops beats only up to a first mark. Its header
@@ -552,11 +567,12 @@ full.
 
 ``ec_ready`` and ``lf_ready`` can be low for any number of cycles. Reads of
 the lanes are issued only against free entries of the output FIFOs (8
-entries or more). No beat is lost, and a held beat does not change. The
-two output streams stall independently. A long stall holds the header of a
-later CU through the bank interlock, and the inputs are then held back by
-``mc_ready`` and ``ff_ready``. Once the stall ends, each stream resumes
-where it stopped.
+entries or more). While a stream is stalled its FIFO fills, so at least
+eight beats transfer back to back once its ready returns. No beat is lost,
+and a held beat does not change. The two output streams stall
+independently. A long stall holds the header of a later CU through the
+bank interlock, and the inputs are then held back by ``mc_ready`` and
+``ff_ready``. Once the stall ends, each stream resumes where it stopped.
 
 8.9 Bank interlock
 ------------------
@@ -570,8 +586,9 @@ not hold the header two CUs later.
 With ``ec_ready`` held low from the header of CU ``n``, CU ``n + 1`` is
 still processed and the header of CU ``n + 2`` is held. ``mc_ready`` and
 ``ff_ready`` then fall once the ingest is full, a few beats into CU
-``n + 2``. The levels of CU ``n`` that arrive after the stall must match
-the model, which shows that its bank was not written again.
+``n + 2``. The ingest holds at most three beats of each stream. The levels
+of CU ``n`` that arrive after the stall must match the model, which shows
+that its bank was not written again.
 
 9. Lane Interface
 =================

@@ -159,8 +159,8 @@ skip          4
 2, 3          8 + eg(mvd_x) + eg(mvd_y) + 4 * (ref_idx + 1)
 ============  ==============================================================
 
-where ``eg(v) = 4 * (2 * floor(log2(|v| + 1)) + 1)``, the length of a
-signed exponential-Golomb code.
+where ``eg(v) = 4 * (2 * floor(log2(|v| + 1)) + 1)``, the length of the
+unsigned exponential-Golomb code of ``|v|``.
 
 4.6 Distortion, edge term and cost
 ----------------------------------
@@ -369,9 +369,10 @@ stream is any of the following:
 It sets the stream's flag in STATUS.
 
 After a core reset and after a framing error, each input stream drops beats
-until a beat with ``*_first``. A beat that is in error only because it
-carries ``*_first`` is itself taken as the first beat of the next CU, and
-any other beat in error is dropped. The two streams then compare ``mc_cu``
+until a beat with ``*_first`` and without ``*_last``. A beat that carries
+``*_first`` where it is not expected is taken as the first beat of the next
+CU, whatever its other marks, unless it also carries ``*_last``. Any other
+beat in error is dropped. The two streams then compare ``mc_cu``
 and ``ff_cu``. If ``(mc_cu - ff_cu) mod 4`` is 1 or 2, frame fetch is behind
 and drops whole CUs until the numbers match. If it is 3, motion
 compensation is behind and does the same. A CU starts towards the lanes
