@@ -67,16 +67,14 @@ module rdo_stream #(
   logic        lf_busy_q;
   logic        job_done;
   logic        job_start;
-  logic [31:0] cu_count_q;
 
   assign job_done  = active_q && !ec_busy_q && !lf_busy_q;
   assign job_start = !active_q && waiting_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active_q   <= 1'b0;
-      waiting_q  <= 1'b0;
-      cu_count_q <= 32'h0;
+      active_q  <= 1'b0;
+      waiting_q <= 1'b0;
     end else begin
       if (job_start) begin
         active_q <= 1'b1;
@@ -87,9 +85,6 @@ module rdo_stream #(
         waiting_q <= 1'b1;
       end else if (job_start) begin
         waiting_q <= 1'b0;
-      end
-      if (job_done) begin
-        cu_count_q <= cu_count_q + 32'd1;
       end
     end
   end
@@ -127,7 +122,6 @@ module rdo_stream #(
 
   assign bank_busy[0] = (active_q && !active_bank_q) || (waiting_q && !waiting_bank_q);
   assign bank_busy[1] = (active_q && active_bank_q) || (waiting_q && waiting_bank_q);
-  assign cu_count     = cu_count_q;
 
   // ==========================================================================
   // Coefficient reads
@@ -591,5 +585,40 @@ module rdo_stream #(
   assign lf_data  = lf_port_q[63:0];
   assign lf_first = lf_port_q[64];
   assign lf_last  = lf_port_q[65];
+
+  // ==========================================================================
+  // CU count
+  // ==========================================================================
+
+  // A CU counts once both ports have transferred its last beat. The streams
+  // can be up to a CU apart, so lead_q keeps the entropy coder's last beats
+  // less the loop filter's (-2 to 2). The transfers are registered first,
+  // to keep ec_ready and lf_ready off the counter.
+  logic        ec_end_q;
+  logic        lf_end_q;
+  logic [2:0]  lead_q;
+  logic        count_step;
+  logic [31:0] cu_count_q;
+
+  always_ff @(posedge clk) begin
+    ec_end_q <= ec_valid_q && ec_ready && ec_port_q[97];
+    lf_end_q <= lf_valid_q && lf_ready && lf_port_q[65];
+  end
+
+  assign count_step = ec_end_q ? (lf_end_q || lead_q[2]) : (lf_end_q && !lead_q[2] && lead_q != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_q     <= 3'd0;
+      cu_count_q <= 32'h0;
+    end else begin
+      lead_q <= lead_q + {2'd0, ec_end_q} - {2'd0, lf_end_q};
+      if (count_step) begin
+        cu_count_q <= cu_count_q + 32'd1;
+      end
+    end
+  end
+
+  assign cu_count = cu_count_q;
 
 endmodule
