@@ -207,10 +207,14 @@ module rdo_ingest #(
   logic [1:0] cu_gap;
   logic       mc_bad;
   logic       ff_bad;
+  logic       mc_opens;
+  logic       ff_opens;
 
   assign out_load   = !out_valid || out_ready;
   assign final_beat = beat_q == LAST_SAMPLE;
   assign cu_gap     = mc_head_cu - ff_head_cu;
+  assign mc_opens   = mc_head_first && !mc_head_last;
+  assign ff_opens   = ff_head_first && !ff_head_last;
 
   // Beat checks
   assign mc_bad = mc_head_first || (mc_head_last != final_beat) || (mc_head_cu != cu_q);
@@ -228,19 +232,19 @@ module rdo_ingest #(
     ff_error      = 1'b0;
 
     case (state_q)
-      // Drop to the first marks, then drop whole CUs of the stream behind.
-      // Only the first beats after a CU that ended cleanly are checked, so
-      // nothing dropped during recovery sets a flag.
+      // Drop to first beats without a last mark, then drop whole CUs of the
+      // stream behind. Only the first beats after a CU that ended cleanly
+      // are checked, so nothing dropped during recovery sets a flag.
       SYNC: begin
-        if (mc_head_valid && !mc_head_first) begin
+        if (mc_head_valid && !mc_opens) begin
           mc_pop   = 1'b1;
           mc_error = checking_q;
         end
-        if (ff_head_valid && !ff_head_first) begin
+        if (ff_head_valid && !ff_opens) begin
           ff_pop   = 1'b1;
           ff_error = checking_q;
         end
-        if (mc_head_valid && mc_head_first && ff_head_valid && ff_head_first) begin
+        if (mc_head_valid && mc_opens && ff_head_valid && ff_opens) begin
           case (cu_gap)
             2'd0: begin
               state_next = HEADER;
@@ -259,20 +263,15 @@ module rdo_ingest #(
       end
 
       HEADER: begin
-        if (out_load && mc_head_valid) begin
-          mc_pop = 1'b1;
-          if (mc_head_last) begin
-            mc_error   = 1'b1;
-            state_next = SYNC;
-          end else begin
-            emit        = 1'b1;
-            beat_next   = 9'd0;
-            state_next  = SAMPLES;
-          end
+        if (out_load) begin
+          emit       = 1'b1;
+          mc_pop     = 1'b1;
+          beat_next  = 9'd0;
+          state_next = SAMPLES;
         end
       end
 
-      // A beat that carries a first mark in error is kept, because it opens
+      // A first beat in error without a last mark is kept, because it opens
       // the next CU. Any other beat in error is dropped.
       SAMPLES: begin
         if (out_load && mc_head_valid && ff_head_valid) begin
@@ -288,8 +287,8 @@ module rdo_ingest #(
           end else begin
             mc_error   = mc_bad;
             ff_error   = ff_bad;
-            mc_pop     = mc_bad && !mc_head_first;
-            ff_pop     = ff_bad && !ff_head_first;
+            mc_pop     = mc_bad && !mc_opens;
+            ff_pop     = ff_bad && !ff_opens;
             state_next = FILL;
           end
         end
@@ -360,7 +359,7 @@ module rdo_ingest #(
   logic offer_header;
   logic offer_void;
 
-  assign offer_header = state_q == HEADER && mc_head_valid && !mc_head_last;
+  assign offer_header = state_q == HEADER;
   assign offer_void   = state_q == FILL;
   assign offer        = offer_header || offer_void ||
                         (state_q == SAMPLES && mc_head_valid && ff_head_valid && !mc_bad && !ff_bad);
