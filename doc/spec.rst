@@ -368,6 +368,12 @@ stream is any of the following:
 
 It sets the stream's flag in STATUS.
 
+Each stream's beats are checked in the cycle after they transfer, against a
+beat count of the stream's own, so a flag and the loss of context do not
+wait for the join. A header is not dispatched in a cycle in which a beat
+still waits for its check. A CU whose header is still in the ingest when
+its beat in error transfers is dropped with the header and takes no bank.
+
 After a core reset and after a framing error, each input stream drops beats
 until a beat with ``*_first``. A beat that is in error only because it
 carries ``*_first`` is itself taken as the first beat of the next CU, and
@@ -704,8 +710,13 @@ paths ran from the decision unit's third-stage reset register to the
 enables of the store clock gates of lanes 0 to 2 (-85.3 ps), on one reset
 tree that ran 170 um east and 340 um back west: each lane's station in the
 decision unit takes a third-stage register of its own (section 8), equal
-in every cycle to the unit's, so no cycle changes. At the freeze the
-outlines are:
+in every cycle to the unit's, so no cycle changes. A ninth followed from
+failing cases of the framing rules and of ``CU_COUNT`` (interface
+datasheet, sections 4, 8.3 and 8.4). The ingest checks each stream's beats
+from a registered copy of their marks, one cycle after they transfer, and
+the stream-out counts a CU at the transfers of its last beats. The skid
+buffers' push and count paths are unchanged. At the freeze the outlines
+are:
 
 =====  ====================  ============  ==========================================
 level  outline (um)          area (um2)    basis

@@ -39,8 +39,8 @@ module rdo_ingest #(
 );
 
   // Slots from LANES up are not kept
-  localparam int         MC_WIDTH    = 32 * LANES + 4;
-  localparam int         FF_WIDTH    = 68;
+  localparam int         MC_WIDTH    = 32 * LANES + 2;
+  localparam int         FF_WIDTH    = 66;
   localparam logic [8:0] LAST_SAMPLE = 9'd383;
 
   // ==========================================================================
@@ -84,7 +84,7 @@ module rdo_ingest #(
 
     always_ff @(posedge entry_clk) begin
       if (mc_push || !rst_n) begin
-        entry_q <= {mc_cu, mc_last, mc_first, mc_data};
+        entry_q <= {mc_last, mc_first, mc_data};
       end
     end
 
@@ -109,10 +109,9 @@ module rdo_ingest #(
   logic [32*LANES-1:0] mc_head_data;
   logic         mc_head_first;
   logic         mc_head_last;
-  logic [1:0]   mc_head_cu;
 
   assign mc_head_valid = mc_count_q != 2'd0;
-  assign {mc_head_cu, mc_head_last, mc_head_first, mc_head_data} = mc_entry[mc_read_q];
+  assign {mc_head_last, mc_head_first, mc_head_data} = mc_entry[mc_read_q];
 
   // ==========================================================================
   // Frame fetch skid buffer
@@ -150,7 +149,7 @@ module rdo_ingest #(
 
     always_ff @(posedge entry_clk) begin
       if (ff_push || !rst_n) begin
-        entry_q <= {ff_cu, ff_last, ff_first, ff_data};
+        entry_q <= {ff_last, ff_first, ff_data};
       end
     end
 
@@ -175,13 +174,107 @@ module rdo_ingest #(
   logic [63:0]  ff_head_data;
   logic         ff_head_first;
   logic         ff_head_last;
-  logic [1:0]   ff_head_cu;
 
   assign ff_head_valid = ff_count_q != 2'd0;
-  assign {ff_head_cu, ff_head_last, ff_head_first, ff_head_data} = ff_entry[ff_read_q];
+  assign {ff_head_last, ff_head_first, ff_head_data} = ff_entry[ff_read_q];
 
   // ==========================================================================
-  // Framing and join
+  // Framing checks
+  // ==========================================================================
+
+  // Each beat is checked in the cycle after it transfers, from a copy of its
+  // marks, so that an error is flagged while the join still waits for the
+  // other stream, the dispatch or CTRL.run. Index 0 is motion compensation
+  // and 1 frame fetch, as in STATUS.
+  logic [1:0]      seen_q;
+  logic [1:0]      mark_first_q;
+  logic [1:0]      mark_last_q;
+  logic [1:0][1:0] mark_cu_q;
+
+  always_ff @(posedge clk) begin
+    seen_q       <= {ff_push, mc_push};
+    mark_first_q <= {ff_first, mc_first};
+    mark_last_q  <= {ff_last, mc_last};
+    mark_cu_q    <= {ff_cu, mc_cu};
+  end
+
+  logic [1:0]      error;
+  logic [1:0]      joined;
+  logic [1:0][1:0] cu_q;
+  logic [1:0]      discard_q;
+  logic [1:0]      drop;
+  logic            claim;
+  logic [1:0]      discard_set;
+  logic [1:0]      discard_pop;
+
+  // A stream's CU is pending from its first beat until the join pairs it
+  // with the other stream's, and joined from then to its last beat. Only an
+  // error in a joined CU aborts the join. A pending first beat is discarded
+  // when its own CU fails, and kept when the other stream's fails. A stream
+  // in recovery drops beats without a flag up to a first beat.
+  for (genvar s = 0; s < 2; s++) begin : g_check
+    localparam logic [8:0] LAST_BEAT = (s == 0) ? 9'd384 : 9'd383;
+
+    logic [8:0] position_q;
+    logic [8:0] position_next;
+    logic       recovering_q;
+    logic       recovering_next;
+    logic       pending_q;
+    logic       pending_next;
+    logic       between;
+    logic       opens;
+    logic       fits;
+
+    assign between   = position_q == 9'd0;
+    assign opens     = mark_first_q[s] && !mark_last_q[s];
+    assign fits      = !mark_first_q[s] && (mark_last_q[s] == (position_q == LAST_BEAT))
+                    && (mark_cu_q[s] == cu_q[s]);
+    assign error[s]  = seen_q[s] && (between ? !opens && !recovering_q : !fits);
+    assign joined[s] = !between && !pending_q;
+
+    always_comb begin
+      position_next   = position_q;
+      recovering_next = recovering_q;
+      pending_next    = pending_q && !claim;
+      if (seen_q[s] && opens) begin
+        position_next   = 9'd1;
+        recovering_next = 1'b0;
+        pending_next    = 1'b1;
+      end else if (drop[s] || (seen_q[s] && (between || !fits))) begin
+        position_next   = 9'd0;
+        recovering_next = 1'b1;
+        pending_next    = 1'b0;
+      end else if (seen_q[s]) begin
+        position_next = (position_q == LAST_BEAT) ? 9'd0 : position_q + 9'd1;
+      end
+      if (error[1-s] && !pending_next) begin
+        recovering_next = 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        position_q   <= 9'd0;
+        recovering_q <= 1'b1;
+        pending_q    <= 1'b0;
+        discard_q[s] <= 1'b0;
+      end else begin
+        position_q   <= position_next;
+        recovering_q <= recovering_next;
+        pending_q    <= pending_next;
+        discard_q[s] <= (error[s] && pending_q) || discard_set[s] || (discard_q[s] && !discard_pop[s]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (seen_q[s] && opens) begin
+        cu_q[s] <= mark_cu_q[s];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Join
   // ==========================================================================
 
   typedef enum logic [1:0] {
@@ -195,75 +288,74 @@ module rdo_ingest #(
   state_t     state_next;
   logic [8:0] beat_q;
   logic [8:0] beat_next;
-  logic [1:0] cu_q;
-  logic [1:0] cu_next;
   logic       checking_q;
   logic       checking_next;
   logic       out_load;
   logic       emit;
-  logic       mc_error;
-  logic       ff_error;
+  logic       drop_header;
+  logic       waiting_header;
+  logic       abort;
   logic       final_beat;
-  logic [1:0] cu_gap;
-  logic       mc_bad;
-  logic       ff_bad;
   logic       mc_opens;
   logic       ff_opens;
+  logic       mc_live;
+  logic       ff_live;
+  logic [1:0] behind;
+  logic [1:0] flag;
 
-  assign out_load   = !out_valid || out_ready;
-  assign final_beat = beat_q == LAST_SAMPLE;
-  assign cu_gap     = mc_head_cu - ff_head_cu;
-  assign mc_opens   = mc_head_first && !mc_head_last;
-  assign ff_opens   = ff_head_first && !ff_head_last;
-
-  // Beat checks
-  assign mc_bad = mc_head_first || (mc_head_last != final_beat) || (mc_head_cu != cu_q);
-  assign ff_bad = (ff_head_first != (beat_q == 9'd0)) || (ff_head_last != final_beat) || (ff_head_cu != cu_q);
+  assign out_load       = !out_valid || out_ready;
+  assign final_beat     = beat_q == LAST_SAMPLE;
+  assign abort          = |(error & joined);
+  assign mc_opens       = mc_head_first && !mc_head_last;
+  assign ff_opens       = ff_head_first && !ff_head_last;
+  assign mc_live        = mc_head_valid && mc_opens && !discard_q[0];
+  assign ff_live        = ff_head_valid && ff_opens && !discard_q[1];
+  assign flag           = error | (behind & {2{checking_q}});
 
   always_comb begin
     state_next    = state_q;
     beat_next     = beat_q;
-    cu_next       = cu_q;
     checking_next = checking_q;
     mc_pop        = 1'b0;
     ff_pop        = 1'b0;
     emit          = 1'b0;
-    mc_error      = 1'b0;
-    ff_error      = 1'b0;
+    claim         = 1'b0;
+    drop_header   = 1'b0;
+    behind        = 2'b00;
+    discard_set   = 2'b00;
 
     case (state_q)
-      // Drop to first beats without a last mark, then drop whole CUs of the
-      // stream behind. Only the first beats after a CU that ended cleanly
-      // are checked, so nothing dropped during recovery sets a flag.
+      // Drop everything but live first beats, then drop whole CUs of the
+      // stream that is behind. The numbers are compared only in a cycle in
+      // which no beat waits for its check, because the check can discard a
+      // first beat at the head.
       SYNC: begin
-        if (mc_head_valid && !mc_opens) begin
-          mc_pop   = 1'b1;
-          mc_error = checking_q;
-        end
-        if (ff_head_valid && !ff_opens) begin
-          ff_pop   = 1'b1;
-          ff_error = checking_q;
-        end
-        if (mc_head_valid && mc_opens && ff_head_valid && ff_opens) begin
-          case (cu_gap)
+        mc_pop = mc_head_valid && !(mc_opens && !discard_q[0]);
+        ff_pop = ff_head_valid && !(ff_opens && !discard_q[1]);
+        if (mc_live && ff_live && seen_q == 2'b00) begin
+          case (cu_q[0] - cu_q[1])
             2'd0: begin
-              state_next = HEADER;
-              cu_next    = mc_head_cu;
+              state_next    = HEADER;
+              claim         = 1'b1;
+              checking_next = 1'b1;
             end
             2'd1, 2'd2: begin
-              ff_pop   = 1'b1;
-              ff_error = checking_q;
+              ff_pop    = 1'b1;
+              behind[1] = 1'b1;
             end
             default: begin
-              mc_pop   = 1'b1;
-              mc_error = checking_q;
+              mc_pop    = 1'b1;
+              behind[0] = 1'b1;
             end
           endcase
         end
       end
 
       HEADER: begin
-        if (out_load) begin
+        if (abort) begin
+          state_next  = SYNC;
+          discard_set = 2'b11;
+        end else if (out_load && seen_q == 2'b00) begin
           emit       = 1'b1;
           mc_pop     = 1'b1;
           beat_next  = 9'd0;
@@ -271,25 +363,23 @@ module rdo_ingest #(
         end
       end
 
-      // A first beat in error without a last mark is kept, because it opens
-      // the next CU. Any other beat in error is dropped.
+      // A failed CU whose header still waits here is dropped with it, and
+      // one that has started is completed with zero beats
       SAMPLES: begin
-        if (out_load && mc_head_valid && ff_head_valid) begin
-          if (!mc_bad && !ff_bad) begin
-            emit      = 1'b1;
-            mc_pop    = 1'b1;
-            ff_pop    = 1'b1;
-            beat_next = beat_q + 9'd1;
-            if (final_beat) begin
-              state_next    = SYNC;
-              checking_next = 1'b1;
-            end
-          end else begin
-            mc_error   = mc_bad;
-            ff_error   = ff_bad;
-            mc_pop     = mc_bad && !mc_opens;
-            ff_pop     = ff_bad && !ff_opens;
-            state_next = FILL;
+        if (abort) begin
+          state_next     = FILL;
+          drop_header    = waiting_header;
+          discard_set[1] = beat_q == 9'd0;
+          if (waiting_header) begin
+            state_next = SYNC;
+          end
+        end else if (out_load && mc_head_valid && ff_head_valid) begin
+          emit      = 1'b1;
+          mc_pop    = 1'b1;
+          ff_pop    = 1'b1;
+          beat_next = beat_q + 9'd1;
+          if (final_beat) begin
+            state_next = SYNC;
           end
         end
       end
@@ -310,21 +400,22 @@ module rdo_ingest #(
       end
     endcase
 
-    if (mc_error || ff_error) begin
+    if (flag != 2'b00) begin
       checking_next = 1'b0;
     end
   end
+
+  assign drop        = behind | (joined & {2{abort}});
+  assign discard_pop = {2{state_q == SYNC}} & {ff_head_valid && ff_opens, mc_head_valid && mc_opens};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q    <= SYNC;
       beat_q     <= 9'd0;
-      cu_q       <= 2'd0;
       checking_q <= 1'b0;
     end else begin
       state_q    <= state_next;
       beat_q     <= beat_next;
-      cu_q       <= cu_next;
       checking_q <= checking_next;
     end
   end
@@ -339,30 +430,34 @@ module rdo_ingest #(
   logic [32*LANES-1:0] out_mc_q;
   logic [63:0]  out_ff_q;
 
+  assign waiting_header = out_valid_q && out_header_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
     end else if (out_load) begin
       out_valid_q <= emit;
+    end else if (drop_header) begin
+      out_valid_q <= 1'b0;
     end
   end
 
   logic out_clk;
 
-  // What the framing would emit if the output register were free: the
-  // framing's emit with out_load taken as 1. The gate opens on it, and the
+  // The gate opens in every cycle in which the join can emit, and the
   // register loads on out_load, so that out_ready, which comes from the
   // dispatch late in the cycle, reaches the register's data inputs and not
   // the gate's enable. In run T21 that enable missed setup by 50.7 ps, and
-  // the register's data inputs by 21.1 ps through the void mark.
+  // the register's data inputs by 21.1 ps through the void mark. The
+  // register loads harmlessly when a check holds the emit back, because
+  // out_valid_q then stays 0.
   logic offer;
   logic offer_header;
   logic offer_void;
 
   assign offer_header = state_q == HEADER;
   assign offer_void   = state_q == FILL;
-  assign offer        = offer_header || offer_void ||
-                        (state_q == SAMPLES && mc_head_valid && ff_head_valid && !mc_bad && !ff_bad);
+  assign offer        = offer_header || offer_void || (state_q == SAMPLES && mc_head_valid && ff_head_valid);
 
   rdo_clock_gate u_out_gate (
     .clk     (clk),
@@ -380,8 +475,11 @@ module rdo_ingest #(
     end
   end
 
+  // The header is not dispatched while a beat waits for its check, so that
+  // a failed CU's header has either left before the beat in error
+  // transferred or is still here to be dropped
   assign out_valid  = out_valid_q;
-  assign out_header = out_header_q;
+  assign out_header = out_header_q && seen_q == 2'b00;
   assign out_void   = out_void_q;
   assign out_mc     = out_mc_q;
   assign out_ff     = out_ff_q;
@@ -408,8 +506,8 @@ module rdo_ingest #(
       context_lost_q  <= 1'b0;
     end else begin
       status_clear_q  <= status_clear;
-      framing_error_q <= (framing_error_q & ~clear_now) | {ff_error, mc_error};
-      context_lost_q  <= mc_error || ff_error;
+      framing_error_q <= (framing_error_q & ~clear_now) | flag;
+      context_lost_q  <= flag != 2'b00;
     end
   end
 
