@@ -53,14 +53,12 @@
     "plusargs": [
       "+test=workload",
       "+test=gaps +seed=1",
-      "+test=gaps +seed=2",
       "+test=slow",
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=axi",
       "+test=framing",
       "+test=corners",
-      "+test=extremes",
       "+test=gaps_reset +seed=3"
     ]
   },

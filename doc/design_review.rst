@@ -35,7 +35,7 @@ bench   run                         what it exercises                           
 ======  ==========================  ====================================================================  =======
 top     workload                    ten CUs back to back, prints the cycles per CU (460) and gives the    passed
                                     activity for power
-top     gaps, seeds 1 and 2         random gaps on every input and output stream                          passed
+top     gaps, seed 1                twelve CUs with random gaps on every input and output stream          passed
 top     slow                        outputs ready one cycle in three, with an input pause after CU 2      passed
 top     core_reset                  core reset in mid-CU and during stream-out, a CU offered during the   passed
                                     reset, and register reads in the first cycle after
@@ -46,8 +46,8 @@ top     axi                         register accesses that meet on one register,
 top     framing                     every framing error on both inputs, void CUs, CU number realignment   passed
                                     after core resets, and the bank sequence
 top     corners                     ties, every type winning, disabled slots, large background            passed
-                                    differences, the edge term and the widest header fields
-top     extremes                    saturating quantizer, all-zero levels and the widest shifts           passed
+                                    differences, the edge term, the widest header fields, then a
+                                    saturating quantizer, all-zero levels and the widest shifts
 top     gaps_reset, seed 3          random gaps on every stream and a core reset in mid-CU                passed
 lane    workload                    CUs of all candidate types against the model                          passed
 lane    gaps, seeds 1 and 2         random gaps between dispatch beats                                    passed
@@ -115,9 +115,9 @@ The findings of the first review are listed below.
 |       | data had no path to the coder.     |          | carries type, slot, cost, flags    |                                |         |
 |       |                                    |          | and descriptor (93 of 96 bits).    |                                |         |
 +-------+------------------------------------+----------+------------------------------------+--------------------------------+---------+
-| DR-6  | A 3-cycle gap on ``ff_valid``      | medium   | Stages advance on valid data, and  | top gaps (seeds 1 and 2), top  | passed  |
-|       | inside block 0 delays its          |          | prediction and original samples    | gaps_reset, lane gaps (seeds 1 |         |
-|       | transform by 3 cycles, and a fixed |          | wait in a FIFO that is read as the | and 2)                         |         |
+| DR-6  | A 3-cycle gap on ``ff_valid``      | medium   | Stages advance on valid data, and  | top gaps, top gaps_reset, lane | passed  |
+|       | inside block 0 delays its          |          | prediction and original samples    | gaps (seeds 1 and 2)           |         |
+|       | transform by 3 cycles, and a fixed |          | wait in a FIFO that is read as the |                                |         |
 |       | delay line then reconstructs rows  |          | inverse transform emits each row.  |                                |         |
 |       | 0 to 2 with the wrong prediction.  |          | The 64-cycle drain is counted from |                                |         |
 |       |                                    |          | a block's last beat.               |                                |         |

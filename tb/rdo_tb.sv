@@ -861,13 +861,13 @@ module rdo_tb;
   // Register writes triggered by an MC beat count
   task automatic timed_writes();
     for (int i = 0; i < ctl[CTL_N_EVENT]; i++) begin
-      wait_inputs(ctl[CTL_EVENT + 3 * i], 0, 4000, "timed register write");
+      wait_inputs(ctl[CTL_EVENT + 3 * i], 0, 8000, "timed register write");
       axi_write(ctl[CTL_EVENT + 3 * i + 1][11:0], ctl[CTL_EVENT + 3 * i + 2]);
     end
   endtask
 
   task automatic finish_checks();
-    wait_inputs(n_mc, n_ff, 8000, "end of run");
+    wait_inputs(n_mc, n_ff, 16000, "end of run");
     wait_outputs(n_ec, n_lf, 8000, "end of run");
     wait_core(400);
     axi_expect(REG_CU_COUNT, ctl[CTL_END], "CU_COUNT at the end");
@@ -1220,7 +1220,6 @@ module rdo_tb;
       "axi":        run_axi();
       "framing":    run_framing();
       "corners":    run_plain();
-      "extremes":   run_plain();
       "gaps_reset": begin
         input_gap_pct = 35;
         output_gap_pct = 45;

@@ -357,8 +357,8 @@ def workload(rng):
 
 def gaps(rng):
     cfg = rm.Config(qmul=9000, qshift=16, dqmul=7, dqshift=0, lambda_=400, edge_weight=40)
-    run = Run("gaps", "six CUs for random gaps on every stream", cfg)
-    for number in range(6):
+    run = Run("gaps", "twelve CUs for random gaps on every stream", cfg)
+    for number in range(12):
         cu = random_cu(rng)
         run.send(cu, number)
         run.decide(cu)
@@ -645,9 +645,10 @@ def framing(rng):
     return run
 
 
-def corners(rng):
+def corners(rng, extreme_rng):
     cfg = rm.Config(lambda_=320, edge_weight=64)
-    run = Run("corners", "ties, every type winning, large background differences, edge term", cfg)
+    run = Run("corners", "ties, every type winning, large background differences, edge term, "
+              "saturating quantizer, all-zero levels, widest shifts", cfg)
     number = 0
 
     def add(cu, claim, what):
@@ -768,14 +769,22 @@ def corners(rng):
     cu = make_cu(rng, descs, preds, orig, bg)
     add(cu, lambda r: r["winner"] == 1 and 0 < bin(r["results"][1].cbf).count("1") <= 12
         and r["results"][1].cbf & 0x555555 == 0, "widest header fields, sparse block flags")
+
+    extremes(run, extreme_rng, number)
     return run
 
 
-def extremes(rng):
+def extremes(run, rng, start):
+    """Saturating quantizer, all-zero levels and the widest shifts."""
     cfg = rm.Config(qmul=16383, qshift=0, dqmul=4095, dqshift=0, lambda_=65535, edge_weight=255)
-    run = Run("extremes", "saturating quantizer, all-zero levels, widest shifts", cfg)
     zero = rm.Config(qmul=1, qshift=31, dqmul=4095, dqshift=0, lambda_=65535, edge_weight=255)
     wide = rm.Config(qmul=16383, qshift=12, dqmul=4095, dqshift=15, lambda_=0, edge_weight=0)
+
+    # Written in the middle of the CU before
+    middle = len(run.mc) - 192
+    for address, value in config_writes(cfg):
+        run.event(middle, address, value)
+
     for number, this in enumerate((cfg, zero, wide)):
         cu = random_cu(rng, types=[2, 1, 2, 0, 1, 2], objects=8)
         cu["preds"][:LANES] = [[rng.choice((0, 255)) for _ in range(rm.SAMPLES)] if d & 3 else p
@@ -786,18 +795,22 @@ def extremes(rng):
             run.event(len(run.mc) + 193, REG_QUANT, quant_reg(wide))
             run.event(len(run.mc) + 193, REG_DEQUANT, dequant_reg(wide))
             run.event(len(run.mc) + 193, REG_LAMBDA, lambda_reg(wide))
-        run.send(cu, number)
+        run.send(cu, start + number)
         run.decide(cu, this)
-    return run
 
 
 def main():
     OUT.mkdir(parents=True, exist_ok=True)
     for stale in OUT.glob("*.hex"):
         stale.unlink()
-    for index, build in enumerate((workload, gaps, slow, core_reset, cfg_reset, axi, framing,
-                                   corners, extremes, gaps_reset)):
-        build(random.Random(0x7070 + index)).write()
+
+    # Each run keeps its own seed, so that adding a run changes no other
+    seeds = [random.Random(0x7070 + index) for index in range(10)]
+    runs = (workload(seeds[0]), gaps(seeds[1]), slow(seeds[2]), core_reset(seeds[3]),
+            cfg_reset(seeds[4]), axi(seeds[5]), framing(seeds[6]), corners(seeds[7], seeds[8]),
+            gaps_reset(seeds[9]))
+    for run in runs:
+        run.write()
 
 
 if __name__ == "__main__":
