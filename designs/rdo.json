@@ -59,7 +59,8 @@
       "+test=axi",
       "+test=framing",
       "+test=corners",
-      "+test=gaps_reset +seed=3"
+      "+test=gaps_reset +seed=3",
+      "+test=first_last"
     ]
   },
   "spec": "doc/spec.rst",

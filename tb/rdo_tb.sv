@@ -623,6 +623,15 @@ module rdo_tb;
       fail($sformatf("%s: register %03h read %08h, expected %08h", what, address, data, expected));
   endtask
 
+  task automatic axi_expect_masked(input logic [11:0] address, input logic [31:0] expected,
+                                   input logic [31:0] free, input string what);
+    logic [31:0] data;
+    axi_read(address, data);
+    if ((data & ~free) !== (expected & ~free))
+      fail($sformatf("%s: register %03h read %08h, expected %08h with bits %08h free",
+                     what, address, data, expected, free));
+  endtask
+
   // Polls a register until it holds a value, for at most a number of core_clk
   // cycles. The caller checks the value afterwards.
   task automatic wait_register(input logic [11:0] address, input logic [31:0] expected,
@@ -1126,7 +1135,8 @@ module rdo_tb;
 
   // Each framing segment offers the inputs up to a CU boundary, after a
   // core reset if its first word says so, then checks the outputs and the
-  // registers and clears the flags.
+  // registers and clears the flags. Bits [17:16] of its STATUS word mark
+  // flags that may read either way, which are masked and cleared too.
   task automatic run_framing();
     int unsigned segments;
     int unsigned base;
@@ -1137,6 +1147,7 @@ module rdo_tb;
     logic [31:0] reset_first;
     logic [31:0] status;
     logic [1:0] flags;
+    logic [1:0] free;
     string what;
     segments = param(0);
     if (segments == 0)
@@ -1145,8 +1156,9 @@ module rdo_tb;
       base = 1 + 10 * segment;
       mc_count = param(base + 1);
       ff_count = param(base + 2);
-      status = param(base + 5);
+      status = param(base + 5) & 32'h103;
       flags = status[1:0];
+      free = param(base + 5) >> 16;
       reset_first = param(base);
       what = $sformatf("framing segment %0d", segment);
 
@@ -1171,17 +1183,17 @@ module rdo_tb;
       // awaited through VOID_COUNT, which changes with LAST_WIN and LAST_COST.
       wait_core(16);
       wait_register(REG_VOID_COUNT, param(base + 6), 2000);
-      axi_expect(REG_STATUS, status, {"STATUS after ", what});
+      axi_expect_masked(REG_STATUS, status, {30'h0, free}, {"STATUS after ", what});
       axi_expect(REG_VOID_COUNT, param(base + 6), {"VOID_COUNT after ", what});
       axi_expect(REG_CU_COUNT, param(base + 7), {"CU_COUNT after ", what});
       axi_expect(REG_LAST_COST, param(base + 8), {"LAST_COST after ", what});
       axi_expect(REG_LAST_WIN, param(base + 9), {"LAST_WIN after ", what});
-      if (flags == 2'b01 || flags == 2'b10) begin
+      if (free == 2'b00 && (flags == 2'b01 || flags == 2'b10)) begin
         axi_write(REG_STATUS, {30'h0, ~flags});
         axi_expect(REG_STATUS, status, {"STATUS after writing 1 to a clear flag, ", what});
       end
-      if (flags != 2'b00) begin
-        axi_write(REG_STATUS, {30'h0, flags});
+      if ((flags | free) != 2'b00) begin
+        axi_write(REG_STATUS, {30'h0, flags | free});
         axi_expect(REG_STATUS, status & 32'h100, {"STATUS after clearing the flags, ", what});
       end
     end
@@ -1214,19 +1226,20 @@ module rdo_tb;
         ready_mode = READY_RANDOM;
         run_plain();
       end
-      "slow":       run_slow();
-      "core_reset": run_core_reset();
-      "cfg_reset":  run_cfg_reset();
-      "axi":        run_axi();
-      "framing":    run_framing();
-      "corners":    run_plain();
+      "slow":        run_slow();
+      "core_reset":  run_core_reset();
+      "cfg_reset":   run_cfg_reset();
+      "axi":         run_axi();
+      "framing":     run_framing();
+      "corners":     run_plain();
       "gaps_reset": begin
         input_gap_pct = 35;
         output_gap_pct = 45;
         ready_mode = READY_RANDOM;
         run_gaps_reset();
       end
-      default:      fail($sformatf("unknown test %s", test_name));
+      "first_last":  run_framing();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("BENCH PASS");

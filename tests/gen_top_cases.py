@@ -188,6 +188,7 @@ class Run:
         self.last_cost = 0
         self.last_win = 0
         self.flags = 0
+        self.free = 0
         self.notes = []
         self.segments = []
         self.decoy_wins = 0
@@ -268,12 +269,15 @@ class Run:
     def end_segment(self):
         """Inputs and outputs at the end of a segment and the registers there.
 
-        The bench clears the flags after each segment.
+        Bits [17:16] of the STATUS word mark flags whose value the interface
+        datasheet leaves free, and the bench clears the flags after each
+        segment.
         """
         self.segments.append((self.segment_reset, len(self.mc), len(self.ff), len(self.ec),
-                              len(self.lf), self.status(), self.voids, self.decided,
-                              self.last_cost, self.last_win))
+                              len(self.lf), self.status() | (self.free << 16), self.voids,
+                              self.decided, self.last_cost, self.last_win))
         self.flags = 0
+        self.free = 0
 
     def event(self, mc_index, address, data):
         self.events.append((mc_index, address, data))
@@ -799,16 +803,55 @@ def extremes(run, rng, start):
         run.decide(cu, this)
 
 
+def first_last(rng):
+    run = Run("first_last", "frame fetch first beats that also carry ff_last")
+    cus = [random_cu(rng) for _ in range(6)]
+
+    def ff_first_last(n):
+        beats = rm.ff_beats(cus[n]["orig"], cus[n]["bg"], n)
+        data, first, last, number = beats[0]
+        beats[0] = (data, 1, 1, number)
+        return beats
+
+    # FF drops the first beat of CU 1 and recovers at CU 2's first beat.
+    # MC is then one CU behind and drops CU 1 whole, so CU 1 never starts.
+    run.begin_segment(reset=False)
+    run.send(cus[0], 0)
+    run.decide(cus[0])
+    run.send(cus[1], 1, ff=ff_first_last(1))
+    run.skip_label("FF first beat with ff_last, never started")
+    run.flags |= 2
+    run.lose_context()
+    for n in (2, 3):
+        run.send(cus[n], n)
+        record = run.decide(cus[n])
+        require(record["ctx_valid"] == (n == 3), "first CU after a framing error has ctx_valid 0")
+    run.end_segment()
+
+    # After a core reset the same beat ends no recovery. FF recovers at
+    # CU 5, MC's waiting header of CU 4 is behind, and CU 4 never starts.
+    # Whether the dropped beat sets FF's flag is free.
+    run.begin_segment(reset=True)
+    run.send(cus[4], 4, ff=ff_first_last(4))
+    run.skip_label("FF first beat with ff_last after a core reset, never started")
+    run.free |= 2
+    run.send(cus[5], 5)
+    record = run.decide(cus[5])
+    require(not record["ctx_valid"], "first CU after a core reset has ctx_valid 0")
+    run.end_segment()
+    return run
+
+
 def main():
     OUT.mkdir(parents=True, exist_ok=True)
     for stale in OUT.glob("*.hex"):
         stale.unlink()
 
     # Each run keeps its own seed, so that adding a run changes no other
-    seeds = [random.Random(0x7070 + index) for index in range(10)]
+    seeds = [random.Random(0x7070 + index) for index in range(11)]
     runs = (workload(seeds[0]), gaps(seeds[1]), slow(seeds[2]), core_reset(seeds[3]),
             cfg_reset(seeds[4]), axi(seeds[5]), framing(seeds[6]), corners(seeds[7], seeds[8]),
-            gaps_reset(seeds[9]))
+            gaps_reset(seeds[9]), first_last(seeds[10]))
     for run in runs:
         run.write()
 
