@@ -60,7 +60,8 @@
       "+test=framing",
       "+test=corners",
       "+test=gaps_reset +seed=3",
-      "+test=first_last"
+      "+test=first_last",
+      "+test=held_errors"
     ]
   },
   "spec": "doc/spec.rst",

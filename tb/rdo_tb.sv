@@ -279,6 +279,7 @@ module rdo_tb;
   bit read_waiting = 1'b0;
   logic [1:0] response_offered = '0;
   logic [33:0] read_offered = '0;
+  int unsigned read_accepted_at = 0;
 
   always @(posedge cfg_clk) begin : cfg_monitor
     cfg_cycle <= cfg_cycle + 1;
@@ -314,8 +315,10 @@ module rdo_tb;
         writes_owed++;
       if (s_axil_bvalid && s_axil_bready)
         writes_owed--;
-      if (s_axil_arvalid && s_axil_arready)
+      if (s_axil_arvalid && s_axil_arready) begin
         reads_owed++;
+        read_accepted_at = cycle;
+      end
       if (s_axil_rvalid && s_axil_rready)
         reads_owed--;
     end
@@ -335,6 +338,11 @@ module rdo_tb;
   int unsigned ff_pause = 0;
   int unsigned input_gap_pct = 0;
 
+  // Transfer time of one chosen MC beat
+  int unsigned mc_watch = '1;
+  int unsigned mc_watch_cycle = 0;
+  bit          mc_watch_seen = 1'b0;
+
   function automatic bit idle_cycle(input int unsigned percent);
     return percent != 0 && $urandom_range(99) < percent;
   endfunction
@@ -349,6 +357,10 @@ module rdo_tb;
     int unsigned next;
     next = mc_index + ((mc_valid && mc_ready) ? 1 : 0);
     mc_index <= next;
+    if (mc_valid && mc_ready && mc_index == mc_watch) begin
+      mc_watch_cycle = cycle;
+      mc_watch_seen = 1'b1;
+    end
     if (mc_valid && !mc_ready) begin
       mc_valid <= 1'b1;
     end else if (next < mc_limit && mc_pause == 0 && !idle_cycle(input_gap_pct)) begin
@@ -1200,6 +1212,73 @@ module rdo_tb;
     finish_checks();
   endtask
 
+  // Reads STATUS from the transfer of the watched MC beat until a window
+  // has passed. A read accepted five or more edges after that transfer must
+  // show the flag, which allows for a read that samples its register at the
+  // edge of its acceptance.
+  task automatic status_after_watch(input logic [31:0] expected, input int unsigned window,
+                                    input string what);
+    logic [31:0] data;
+    int unsigned waited;
+    int unsigned judged;
+    waited = 0;
+    while (!mc_watch_seen) begin
+      wait_core(1);
+      waited++;
+      if (waited > 64)
+        fail($sformatf("%s: MC beat %0d did not transfer", what, mc_watch));
+    end
+    judged = 0;
+    do begin
+      axi_read(REG_STATUS, data);
+      if (read_accepted_at >= mc_watch_cycle + 5) begin
+        judged++;
+        if (data !== expected)
+          fail($sformatf("%s: STATUS read %08h at %0d cycles after MC beat %0d transferred, expected %08h",
+                         what, data, read_accepted_at - mc_watch_cycle, mc_watch, expected));
+      end
+    end while (read_accepted_at < mc_watch_cycle + window);
+    if (judged < 2)
+      fail($sformatf("%s: only %0d reads of STATUS judged", what, judged));
+  endtask
+
+  // Framing errors that transfer while their CU's header waits: with run at
+  // 0 behind a finished CU, and on an idle block with no FF beat
+  task automatic run_held_errors();
+    open_inputs(param(0), param(1));
+    wait_outputs(param(2), param(3), 4000, "CU 0");
+    axi_write(REG_CTRL, 32'h0);
+
+    // Header, early mc_last and one more MC beat, two FF beats
+    mc_watch = param(4);
+    mc_watch_seen = 1'b0;
+    open_inputs(param(5), param(6));
+    status_after_watch(param(7), 100, "early mc_last with run at 0");
+    axi_expect(REG_VOID_COUNT, 32'h0, "VOID_COUNT with run at 0");
+
+    open_inputs(param(8), param(9));
+    axi_write(REG_CTRL, 32'h1);
+    wait_inputs(param(8), param(9), 4000, "CU 2");
+    wait_outputs(param(10), param(11), 4000, "CU 2");
+    wait_core(16);
+    axi_expect(REG_STATUS, param(12), "STATUS after CU 2");
+    axi_expect(REG_VOID_COUNT, param(13), "VOID_COUNT after CU 2");
+    axi_expect(REG_CU_COUNT, param(14), "CU_COUNT after CU 2");
+    axi_expect(REG_LAST_COST, param(15), "LAST_COST after CU 2");
+    axi_expect(REG_LAST_WIN, param(16), "LAST_WIN after CU 2");
+
+    // Lone header with mc_first and mc_last on an idle block
+    axi_write(REG_STATUS, 32'h3);
+    axi_expect(REG_STATUS, 32'h100, "STATUS after clearing the flags");
+    mc_watch = param(17);
+    mc_watch_seen = 1'b0;
+    open_inputs(param(17) + 1, param(9));
+    status_after_watch(param(18), 100, "lone header with mc_last");
+    axi_expect(REG_VOID_COUNT, 32'h0, "VOID_COUNT after the lone header");
+    open_inputs(n_mc, n_ff);
+    finish_checks();
+  endtask
+
   // ==========================================================================
   // Sequencer
   // ==========================================================================
@@ -1239,6 +1318,7 @@ module rdo_tb;
         run_gaps_reset();
       end
       "first_last":  run_framing();
+      "held_errors": run_held_errors();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

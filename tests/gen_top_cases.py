@@ -842,16 +842,62 @@ def first_last(rng):
     return run
 
 
+def held_errors(rng):
+    run = Run("held_errors", "framing errors that transfer while their header waits")
+    cus = [random_cu(rng) for _ in range(4)]
+    run.send(cus[0], 0)
+    run.decide(cus[0])
+    run.counts(0, "through CU 0")
+
+    # With run at 0, CU 1's header waits in the ingest while its first
+    # sample beat shows an early mc_last. CU 1 has not started.
+    mc = mc_beats(cus[1], 1)
+    data, first, last, number = mc[1]
+    mc[1] = (data, first, 1, number)
+    run.param(4, "MC beats before the early mc_last", len(run.mc) + 1)
+    run.param(5, "MC beats offered while run is 0", len(run.mc) + 3)
+    run.param(6, "FF beats offered while run is 0", len(run.ff) + 2)
+    run.send(cus[1], 1, mc=mc)
+    run.skip_label("early mc_last while its header waits, never started")
+    run.flags |= 1
+    run.lose_context()
+    run.param(7, "STATUS from four cycles after the early mc_last", run.status())
+    run.send(cus[2], 2)
+    record = run.decide(cus[2])
+    require(not record["ctx_valid"], "first CU after a framing error has ctx_valid 0")
+    run.counts(8, "through CU 2")
+    for index, (name, value) in enumerate((("STATUS", run.status()), ("VOID_COUNT", run.voids),
+                                           ("CU_COUNT", run.decided),
+                                           ("LAST_COST", run.last_cost),
+                                           ("LAST_WIN", run.last_win))):
+        run.param(12 + index, f"{name} after CU 2", value)
+
+    # The bench clears the flags, then MC sends a lone header with mc_first
+    # and mc_last on an idle block, and FF sends nothing
+    run.flags = 0
+    data, first, last, number = mc_beats(cus[3], 3)[0]
+    run.param(17, "MC beats before the lone header", len(run.mc))
+    run.mc.append((data, 1, 1, number))
+    run.skip_label("lone MC header with mc_last, never started")
+    run.flags |= 1
+    run.lose_context()
+    run.param(18, "STATUS from four cycles after the lone header", run.status())
+    run.send(cus[3], 4)
+    record = run.decide(cus[3])
+    require(not record["ctx_valid"], "first CU after a framing error has ctx_valid 0")
+    return run
+
+
 def main():
     OUT.mkdir(parents=True, exist_ok=True)
     for stale in OUT.glob("*.hex"):
         stale.unlink()
 
     # Each run keeps its own seed, so that adding a run changes no other
-    seeds = [random.Random(0x7070 + index) for index in range(11)]
+    seeds = [random.Random(0x7070 + index) for index in range(12)]
     runs = (workload(seeds[0]), gaps(seeds[1]), slow(seeds[2]), core_reset(seeds[3]),
             cfg_reset(seeds[4]), axi(seeds[5]), framing(seeds[6]), corners(seeds[7], seeds[8]),
-            gaps_reset(seeds[9]), first_last(seeds[10]))
+            gaps_reset(seeds[9]), first_last(seeds[10]), held_errors(seeds[11]))
     for run in runs:
         run.write()
 
