@@ -61,7 +61,8 @@
       "+test=corners",
       "+test=gaps_reset +seed=3",
       "+test=first_last",
-      "+test=held_errors"
+      "+test=held_errors",
+      "+test=cu_count"
     ]
   },
   "spec": "doc/spec.rst",

@@ -405,6 +405,10 @@ module rdo_tb;
   int unsigned ec_pause = 0;
   int unsigned lf_pause = 0;
 
+  // Beat counts after which each ready is held low
+  int unsigned ec_stall_at = '1;
+  int unsigned lf_stall_at = '1;
+
   function automatic bit next_ready(input int unsigned pause);
     if (!sinks_open)
       return 1'b0;
@@ -441,6 +445,8 @@ module rdo_tb;
   int unsigned ec_headers = 0;
   int unsigned first_header_cycle = 0;
   int unsigned last_header_cycle = 0;
+  int unsigned ec_last_cycle = 0;
+  int unsigned lf_last_cycle = 0;
 
   // A beat offered and not taken must stay, unchanged, until taken
   logic [97:0] ec_offered = '0;
@@ -479,10 +485,12 @@ module rdo_tb;
         last_header_cycle = cycle;
         ec_headers++;
       end
+      if (ec_last)
+        ec_last_cycle = cycle;
       ec_ptr++;
       ec_beat = expected[97] ? 0 : ec_beat + 1;
     end
-    ec_ready <= next_ready(ec_pause);
+    ec_ready <= next_ready(ec_pause) && ec_ptr < ec_stall_at;
     ec_pause <= (ec_pause != 0) ? ec_pause - 1 : (ready_mode == READY_RANDOM ? burst(output_gap_pct) : 0);
   end
 
@@ -511,10 +519,12 @@ module rdo_tb;
         fail($sformatf("LF beat %0d of CU %0d at cycle %0d: expected first %0d last %0d data %016h, got first %0d last %0d data %016h",
                        lf_beat, expected[73:66], cycle, expected[64], expected[65], expected[63:0],
                        lf_first, lf_last, lf_data));
+      if (lf_last)
+        lf_last_cycle = cycle;
       lf_ptr++;
       lf_beat = expected[65] ? 0 : lf_beat + 1;
     end
-    lf_ready <= next_ready(lf_pause);
+    lf_ready <= next_ready(lf_pause) && lf_ptr < lf_stall_at;
     lf_pause <= (lf_pause != 0) ? lf_pause - 1 : (ready_mode == READY_RANDOM ? burst(output_gap_pct) : 0);
   end
 
@@ -1279,6 +1289,37 @@ module rdo_tb;
     finish_checks();
   endtask
 
+  // CU_COUNT while the last beats of one stream wait in its FIFO, first LF
+  // then EC. The count must follow the later last beat within 16 cycles.
+  task automatic run_cu_count();
+    open_inputs(param(0), param(1));
+    lf_stall_at = param(4);
+    wait_outputs(param(2), param(4), 4000, "CU 0 up to its last 3 LF beats");
+    wait_core(1400);
+    if (lf_ptr != param(4))
+      fail("an LF beat transferred while lf_ready was low");
+    axi_expect(REG_CU_COUNT, 32'h0, "CU_COUNT with the last 3 LF beats of CU 0 held");
+    lf_stall_at = '1;
+    wait_outputs(param(2), param(3), 100, "last LF beats of CU 0");
+    while (cycle < lf_last_cycle + 17)
+      wait_core(1);
+    axi_expect(REG_CU_COUNT, 32'h1, "CU_COUNT 16 cycles after lf_last of CU 0");
+
+    ec_stall_at = param(5);
+    open_inputs(n_mc, n_ff);
+    wait_outputs(param(5), n_lf, 4000, "CU 1 up to its last 3 EC beats");
+    wait_core(1400);
+    if (ec_ptr != param(5))
+      fail("an EC beat transferred while ec_ready was low");
+    axi_expect(REG_CU_COUNT, 32'h1, "CU_COUNT with the last 3 EC beats of CU 1 held");
+    ec_stall_at = '1;
+    wait_outputs(n_ec, n_lf, 100, "last EC beats of CU 1");
+    while (cycle < ec_last_cycle + 17)
+      wait_core(1);
+    axi_expect(REG_CU_COUNT, 32'h2, "CU_COUNT 16 cycles after ec_last of CU 1");
+    finish_checks();
+  endtask
+
   // ==========================================================================
   // Sequencer
   // ==========================================================================
@@ -1319,6 +1360,7 @@ module rdo_tb;
       end
       "first_last":  run_framing();
       "held_errors": run_held_errors();
+      "cu_count":    run_cu_count();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

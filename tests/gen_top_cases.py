@@ -888,16 +888,30 @@ def held_errors(rng):
     return run
 
 
+def cu_count(rng):
+    run = Run("cu_count", "CU_COUNT against the last output beats, each stream held in turn")
+    for number in range(2):
+        cu = random_cu(rng)
+        run.send(cu, number)
+        run.decide(cu)
+        if number == 0:
+            run.counts(0, "through CU 0")
+    run.param(4, "LF beats before lf_ready is held low", 192 - 3)
+    run.param(5, "EC beats before ec_ready is held low", 257 + 254)
+    return run
+
+
 def main():
     OUT.mkdir(parents=True, exist_ok=True)
     for stale in OUT.glob("*.hex"):
         stale.unlink()
 
     # Each run keeps its own seed, so that adding a run changes no other
-    seeds = [random.Random(0x7070 + index) for index in range(12)]
+    seeds = [random.Random(0x7070 + index) for index in range(13)]
     runs = (workload(seeds[0]), gaps(seeds[1]), slow(seeds[2]), core_reset(seeds[3]),
             cfg_reset(seeds[4]), axi(seeds[5]), framing(seeds[6]), corners(seeds[7], seeds[8]),
-            gaps_reset(seeds[9]), first_last(seeds[10]), held_errors(seeds[11]))
+            gaps_reset(seeds[9]), first_last(seeds[10]), held_errors(seeds[11]),
+            cu_count(seeds[12]))
     for run in runs:
         run.write()
 
