@@ -279,7 +279,10 @@ module rdo_tb;
   bit read_waiting = 1'b0;
   logic [1:0] response_offered = '0;
   logic [33:0] read_offered = '0;
+  bit          read_presented = 1'b0;
+  int unsigned read_presented_at = 0;
   int unsigned read_accepted_at = 0;
+  int unsigned read_latency = 0;
 
   always @(posedge cfg_clk) begin : cfg_monitor
     cfg_cycle <= cfg_cycle + 1;
@@ -294,6 +297,7 @@ module rdo_tb;
       cfg_reset_seen = 1'b1;
       response_waiting = 1'b0;
       read_waiting = 1'b0;
+      read_presented = 1'b0;
     end else if (cfg_reset_seen) begin
       if (response_waiting && (!s_axil_bvalid || s_axil_bresp !== response_offered))
         fail($sformatf("write response withdrawn or changed before bready at cfg cycle %0d", cfg_cycle));
@@ -315,9 +319,15 @@ module rdo_tb;
         writes_owed++;
       if (s_axil_bvalid && s_axil_bready)
         writes_owed--;
+      if (s_axil_arvalid && !read_presented) begin
+        read_presented = 1'b1;
+        read_presented_at = cycle;
+      end
       if (s_axil_arvalid && s_axil_arready) begin
         reads_owed++;
         read_accepted_at = cycle;
+        read_latency = cycle - read_presented_at;
+        read_presented = 1'b0;
       end
       if (s_axil_rvalid && s_axil_rready)
         reads_owed--;
@@ -1222,15 +1232,26 @@ module rdo_tb;
     finish_checks();
   endtask
 
+  // Reads a register so that the read is accepted at a given core_clk edge
+  // or soon after, offered as early as the slave's last acceptance delay
+  // allows. A read accepted too early is repeated.
+  task automatic read_from(input logic [11:0] address, input int unsigned earliest,
+                           output logic [31:0] data);
+    while (cycle + read_latency + 2 < earliest)
+      wait_core(1);
+    axi_read(address, data);
+    while (read_accepted_at < earliest)
+      axi_read(address, data);
+  endtask
+
   // Reads STATUS from the transfer of the watched MC beat until a window
-  // has passed. A read accepted five or more edges after that transfer must
-  // show the flag, which allows for a read that samples its register at the
-  // edge of its acceptance.
+  // has passed. Every read accepted five or more edges after that transfer
+  // must show the flag, which allows for a read that samples its register
+  // at the edge of its acceptance.
   task automatic status_after_watch(input logic [31:0] expected, input int unsigned window,
                                     input string what);
     logic [31:0] data;
     int unsigned waited;
-    int unsigned judged;
     waited = 0;
     while (!mc_watch_seen) begin
       wait_core(1);
@@ -1238,18 +1259,15 @@ module rdo_tb;
       if (waited > 64)
         fail($sformatf("%s: MC beat %0d did not transfer", what, mc_watch));
     end
-    judged = 0;
-    do begin
+    read_from(REG_STATUS, mc_watch_cycle + 5, data);
+    forever begin
+      if (data !== expected)
+        fail($sformatf("%s: STATUS read %08h at %0d cycles after MC beat %0d transferred, expected %08h",
+                       what, data, read_accepted_at - mc_watch_cycle, mc_watch, expected));
+      if (read_accepted_at >= mc_watch_cycle + window)
+        break;
       axi_read(REG_STATUS, data);
-      if (read_accepted_at >= mc_watch_cycle + 5) begin
-        judged++;
-        if (data !== expected)
-          fail($sformatf("%s: STATUS read %08h at %0d cycles after MC beat %0d transferred, expected %08h",
-                         what, data, read_accepted_at - mc_watch_cycle, mc_watch, expected));
-      end
-    end while (read_accepted_at < mc_watch_cycle + window);
-    if (judged < 2)
-      fail($sformatf("%s: only %0d reads of STATUS judged", what, judged));
+    end
   endtask
 
   // Framing errors that transfer while their CU's header waits: with run at
@@ -1258,6 +1276,7 @@ module rdo_tb;
     open_inputs(param(0), param(1));
     wait_outputs(param(2), param(3), 4000, "CU 0");
     axi_write(REG_CTRL, 32'h0);
+    axi_expect(REG_STATUS, 32'h100, "STATUS after CU 0");
 
     // Header, early mc_last and one more MC beat, two FF beats
     mc_watch = param(4);
@@ -1292,6 +1311,8 @@ module rdo_tb;
   // CU_COUNT while the last beats of one stream wait in its FIFO, first LF
   // then EC. The count must follow the later last beat within 16 cycles.
   task automatic run_cu_count();
+    logic [31:0] data;
+
     open_inputs(param(0), param(1));
     lf_stall_at = param(4);
     wait_outputs(param(2), param(4), 4000, "CU 0 up to its last 3 LF beats");
@@ -1301,9 +1322,10 @@ module rdo_tb;
     axi_expect(REG_CU_COUNT, 32'h0, "CU_COUNT with the last 3 LF beats of CU 0 held");
     lf_stall_at = '1;
     wait_outputs(param(2), param(3), 100, "last LF beats of CU 0");
-    while (cycle < lf_last_cycle + 17)
-      wait_core(1);
-    axi_expect(REG_CU_COUNT, 32'h1, "CU_COUNT 16 cycles after lf_last of CU 0");
+    read_from(REG_CU_COUNT, lf_last_cycle + 17, data);
+    if (data !== 32'h1)
+      fail($sformatf("CU_COUNT read %08h at %0d cycles after lf_last of CU 0, expected 00000001",
+                     data, read_accepted_at - lf_last_cycle));
 
     ec_stall_at = param(5);
     open_inputs(n_mc, n_ff);
@@ -1314,9 +1336,10 @@ module rdo_tb;
     axi_expect(REG_CU_COUNT, 32'h1, "CU_COUNT with the last 3 EC beats of CU 1 held");
     ec_stall_at = '1;
     wait_outputs(n_ec, n_lf, 100, "last EC beats of CU 1");
-    while (cycle < ec_last_cycle + 17)
-      wait_core(1);
-    axi_expect(REG_CU_COUNT, 32'h2, "CU_COUNT 16 cycles after ec_last of CU 1");
+    read_from(REG_CU_COUNT, ec_last_cycle + 17, data);
+    if (data !== 32'h2)
+      fail($sformatf("CU_COUNT read %08h at %0d cycles after ec_last of CU 1, expected 00000002",
+                     data, read_accepted_at - ec_last_cycle));
     finish_checks();
   endtask
 
