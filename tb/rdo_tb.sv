@@ -279,6 +279,10 @@ module rdo_tb;
   bit read_waiting = 1'b0;
   logic [1:0] response_offered = '0;
   logic [33:0] read_offered = '0;
+  bit          read_presented = 1'b0;
+  int unsigned read_presented_at = 0;
+  int unsigned read_accepted_at = 0;
+  int unsigned read_latency = 0;
 
   always @(posedge cfg_clk) begin : cfg_monitor
     cfg_cycle <= cfg_cycle + 1;
@@ -293,6 +297,7 @@ module rdo_tb;
       cfg_reset_seen = 1'b1;
       response_waiting = 1'b0;
       read_waiting = 1'b0;
+      read_presented = 1'b0;
     end else if (cfg_reset_seen) begin
       if (response_waiting && (!s_axil_bvalid || s_axil_bresp !== response_offered))
         fail($sformatf("write response withdrawn or changed before bready at cfg cycle %0d", cfg_cycle));
@@ -314,8 +319,16 @@ module rdo_tb;
         writes_owed++;
       if (s_axil_bvalid && s_axil_bready)
         writes_owed--;
-      if (s_axil_arvalid && s_axil_arready)
+      if (s_axil_arvalid && !read_presented) begin
+        read_presented = 1'b1;
+        read_presented_at = cycle;
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
         reads_owed++;
+        read_accepted_at = cycle;
+        read_latency = cycle - read_presented_at;
+        read_presented = 1'b0;
+      end
       if (s_axil_rvalid && s_axil_rready)
         reads_owed--;
     end
@@ -335,6 +348,11 @@ module rdo_tb;
   int unsigned ff_pause = 0;
   int unsigned input_gap_pct = 0;
 
+  // Transfer time of one chosen MC beat
+  int unsigned mc_watch = '1;
+  int unsigned mc_watch_cycle = 0;
+  bit          mc_watch_seen = 1'b0;
+
   function automatic bit idle_cycle(input int unsigned percent);
     return percent != 0 && $urandom_range(99) < percent;
   endfunction
@@ -349,6 +367,10 @@ module rdo_tb;
     int unsigned next;
     next = mc_index + ((mc_valid && mc_ready) ? 1 : 0);
     mc_index <= next;
+    if (mc_valid && mc_ready && mc_index == mc_watch) begin
+      mc_watch_cycle = cycle;
+      mc_watch_seen = 1'b1;
+    end
     if (mc_valid && !mc_ready) begin
       mc_valid <= 1'b1;
     end else if (next < mc_limit && mc_pause == 0 && !idle_cycle(input_gap_pct)) begin
@@ -393,6 +415,10 @@ module rdo_tb;
   int unsigned ec_pause = 0;
   int unsigned lf_pause = 0;
 
+  // Beat counts after which each ready is held low
+  int unsigned ec_stall_at = '1;
+  int unsigned lf_stall_at = '1;
+
   function automatic bit next_ready(input int unsigned pause);
     if (!sinks_open)
       return 1'b0;
@@ -429,6 +455,8 @@ module rdo_tb;
   int unsigned ec_headers = 0;
   int unsigned first_header_cycle = 0;
   int unsigned last_header_cycle = 0;
+  int unsigned ec_last_cycle = 0;
+  int unsigned lf_last_cycle = 0;
 
   // A beat offered and not taken must stay, unchanged, until taken
   logic [97:0] ec_offered = '0;
@@ -467,10 +495,12 @@ module rdo_tb;
         last_header_cycle = cycle;
         ec_headers++;
       end
+      if (ec_last)
+        ec_last_cycle = cycle;
       ec_ptr++;
       ec_beat = expected[97] ? 0 : ec_beat + 1;
     end
-    ec_ready <= next_ready(ec_pause);
+    ec_ready <= next_ready(ec_pause) && ec_ptr < ec_stall_at;
     ec_pause <= (ec_pause != 0) ? ec_pause - 1 : (ready_mode == READY_RANDOM ? burst(output_gap_pct) : 0);
   end
 
@@ -499,10 +529,12 @@ module rdo_tb;
         fail($sformatf("LF beat %0d of CU %0d at cycle %0d: expected first %0d last %0d data %016h, got first %0d last %0d data %016h",
                        lf_beat, expected[73:66], cycle, expected[64], expected[65], expected[63:0],
                        lf_first, lf_last, lf_data));
+      if (lf_last)
+        lf_last_cycle = cycle;
       lf_ptr++;
       lf_beat = expected[65] ? 0 : lf_beat + 1;
     end
-    lf_ready <= next_ready(lf_pause);
+    lf_ready <= next_ready(lf_pause) && lf_ptr < lf_stall_at;
     lf_pause <= (lf_pause != 0) ? lf_pause - 1 : (ready_mode == READY_RANDOM ? burst(output_gap_pct) : 0);
   end
 
@@ -621,6 +653,15 @@ module rdo_tb;
     axi_read(address, data);
     if (data !== expected)
       fail($sformatf("%s: register %03h read %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  task automatic axi_expect_masked(input logic [11:0] address, input logic [31:0] expected,
+                                   input logic [31:0] free, input string what);
+    logic [31:0] data;
+    axi_read(address, data);
+    if ((data & ~free) !== (expected & ~free))
+      fail($sformatf("%s: register %03h read %08h, expected %08h with bits %08h free",
+                     what, address, data, expected, free));
   endtask
 
   // Polls a register until it holds a value, for at most a number of core_clk
@@ -861,13 +902,13 @@ module rdo_tb;
   // Register writes triggered by an MC beat count
   task automatic timed_writes();
     for (int i = 0; i < ctl[CTL_N_EVENT]; i++) begin
-      wait_inputs(ctl[CTL_EVENT + 3 * i], 0, 4000, "timed register write");
+      wait_inputs(ctl[CTL_EVENT + 3 * i], 0, 8000, "timed register write");
       axi_write(ctl[CTL_EVENT + 3 * i + 1][11:0], ctl[CTL_EVENT + 3 * i + 2]);
     end
   endtask
 
   task automatic finish_checks();
-    wait_inputs(n_mc, n_ff, 8000, "end of run");
+    wait_inputs(n_mc, n_ff, 16000, "end of run");
     wait_outputs(n_ec, n_lf, 8000, "end of run");
     wait_core(400);
     axi_expect(REG_CU_COUNT, ctl[CTL_END], "CU_COUNT at the end");
@@ -1126,7 +1167,8 @@ module rdo_tb;
 
   // Each framing segment offers the inputs up to a CU boundary, after a
   // core reset if its first word says so, then checks the outputs and the
-  // registers and clears the flags.
+  // registers and clears the flags. Bits [17:16] of its STATUS word mark
+  // flags that may read either way, which are masked and cleared too.
   task automatic run_framing();
     int unsigned segments;
     int unsigned base;
@@ -1137,6 +1179,7 @@ module rdo_tb;
     logic [31:0] reset_first;
     logic [31:0] status;
     logic [1:0] flags;
+    logic [1:0] free;
     string what;
     segments = param(0);
     if (segments == 0)
@@ -1145,8 +1188,9 @@ module rdo_tb;
       base = 1 + 10 * segment;
       mc_count = param(base + 1);
       ff_count = param(base + 2);
-      status = param(base + 5);
+      status = param(base + 5) & 32'h103;
       flags = status[1:0];
+      free = param(base + 5) >> 16;
       reset_first = param(base);
       what = $sformatf("framing segment %0d", segment);
 
@@ -1171,20 +1215,131 @@ module rdo_tb;
       // awaited through VOID_COUNT, which changes with LAST_WIN and LAST_COST.
       wait_core(16);
       wait_register(REG_VOID_COUNT, param(base + 6), 2000);
-      axi_expect(REG_STATUS, status, {"STATUS after ", what});
+      axi_expect_masked(REG_STATUS, status, {30'h0, free}, {"STATUS after ", what});
       axi_expect(REG_VOID_COUNT, param(base + 6), {"VOID_COUNT after ", what});
       axi_expect(REG_CU_COUNT, param(base + 7), {"CU_COUNT after ", what});
       axi_expect(REG_LAST_COST, param(base + 8), {"LAST_COST after ", what});
       axi_expect(REG_LAST_WIN, param(base + 9), {"LAST_WIN after ", what});
-      if (flags == 2'b01 || flags == 2'b10) begin
+      if (free == 2'b00 && (flags == 2'b01 || flags == 2'b10)) begin
         axi_write(REG_STATUS, {30'h0, ~flags});
         axi_expect(REG_STATUS, status, {"STATUS after writing 1 to a clear flag, ", what});
       end
-      if (flags != 2'b00) begin
-        axi_write(REG_STATUS, {30'h0, flags});
+      if ((flags | free) != 2'b00) begin
+        axi_write(REG_STATUS, {30'h0, flags | free});
         axi_expect(REG_STATUS, status & 32'h100, {"STATUS after clearing the flags, ", what});
       end
     end
+    finish_checks();
+  endtask
+
+  // Reads a register so that the read is accepted at a given core_clk edge
+  // or soon after, offered as early as the slave's last acceptance delay
+  // allows. A read accepted too early is repeated.
+  task automatic read_from(input logic [11:0] address, input int unsigned earliest,
+                           output logic [31:0] data);
+    while (cycle + read_latency + 2 < earliest)
+      wait_core(1);
+    axi_read(address, data);
+    while (read_accepted_at < earliest)
+      axi_read(address, data);
+  endtask
+
+  // Reads STATUS from the transfer of the watched MC beat until a window
+  // has passed. Every read accepted five or more edges after that transfer
+  // must show the flag, which allows for a read that samples its register
+  // at the edge of its acceptance.
+  task automatic status_after_watch(input logic [31:0] expected, input int unsigned window,
+                                    input string what);
+    logic [31:0] data;
+    int unsigned waited;
+    waited = 0;
+    while (!mc_watch_seen) begin
+      wait_core(1);
+      waited++;
+      if (waited > 64)
+        fail($sformatf("%s: MC beat %0d did not transfer", what, mc_watch));
+    end
+    read_from(REG_STATUS, mc_watch_cycle + 5, data);
+    forever begin
+      if (data !== expected)
+        fail($sformatf("%s: STATUS read %08h at %0d cycles after MC beat %0d transferred, expected %08h",
+                       what, data, read_accepted_at - mc_watch_cycle, mc_watch, expected));
+      if (read_accepted_at >= mc_watch_cycle + window)
+        break;
+      axi_read(REG_STATUS, data);
+    end
+  endtask
+
+  // Framing errors that transfer while their CU's header waits: with run at
+  // 0 behind a finished CU, and on an idle block with no FF beat
+  task automatic run_held_errors();
+    open_inputs(param(0), param(1));
+    wait_outputs(param(2), param(3), 4000, "CU 0");
+    axi_write(REG_CTRL, 32'h0);
+    axi_expect(REG_STATUS, 32'h100, "STATUS after CU 0");
+
+    // Header, early mc_last and one more MC beat, two FF beats
+    mc_watch = param(4);
+    mc_watch_seen = 1'b0;
+    open_inputs(param(5), param(6));
+    status_after_watch(param(7), 100, "early mc_last with run at 0");
+    axi_expect(REG_VOID_COUNT, 32'h0, "VOID_COUNT with run at 0");
+
+    open_inputs(param(8), param(9));
+    axi_write(REG_CTRL, 32'h1);
+    wait_inputs(param(8), param(9), 4000, "CU 2");
+    wait_outputs(param(10), param(11), 4000, "CU 2");
+    wait_core(16);
+    axi_expect(REG_STATUS, param(12), "STATUS after CU 2");
+    axi_expect(REG_VOID_COUNT, param(13), "VOID_COUNT after CU 2");
+    axi_expect(REG_CU_COUNT, param(14), "CU_COUNT after CU 2");
+    axi_expect(REG_LAST_COST, param(15), "LAST_COST after CU 2");
+    axi_expect(REG_LAST_WIN, param(16), "LAST_WIN after CU 2");
+
+    // Lone header with mc_first and mc_last on an idle block
+    axi_write(REG_STATUS, 32'h3);
+    axi_expect(REG_STATUS, 32'h100, "STATUS after clearing the flags");
+    mc_watch = param(17);
+    mc_watch_seen = 1'b0;
+    open_inputs(param(17) + 1, param(9));
+    status_after_watch(param(18), 100, "lone header with mc_last");
+    axi_expect(REG_VOID_COUNT, 32'h0, "VOID_COUNT after the lone header");
+    open_inputs(n_mc, n_ff);
+    finish_checks();
+  endtask
+
+  // CU_COUNT while the last beats of one stream wait in its FIFO, first LF
+  // then EC. The count must follow the later last beat within 16 cycles.
+  task automatic run_cu_count();
+    logic [31:0] data;
+
+    open_inputs(param(0), param(1));
+    lf_stall_at = param(4);
+    wait_outputs(param(2), param(4), 4000, "CU 0 up to its last 3 LF beats");
+    wait_core(1400);
+    if (lf_ptr != param(4))
+      fail("an LF beat transferred while lf_ready was low");
+    axi_expect(REG_CU_COUNT, 32'h0, "CU_COUNT with the last 3 LF beats of CU 0 held");
+    lf_stall_at = '1;
+    wait_outputs(param(2), param(3), 100, "last LF beats of CU 0");
+    read_from(REG_CU_COUNT, lf_last_cycle + 17, data);
+    if (data !== 32'h1)
+      fail($sformatf("CU_COUNT read %08h at %0d cycles after lf_last of CU 0, expected 00000001",
+                     data, read_accepted_at - lf_last_cycle));
+
+    ec_stall_at = param(5);
+    open_inputs(n_mc, n_ff);
+    wait_outputs(param(5), n_lf, 4000, "CU 1 up to its last 3 EC beats");
+    wait_core(1400);
+    if (ec_ptr != param(5))
+      fail("an EC beat transferred while ec_ready was low");
+    axi_expect(REG_CU_COUNT, 32'h1, "CU_COUNT with the last 3 EC beats of CU 1 held");
+    ec_stall_at = '1;
+    wait_outputs(n_ec, n_lf, 100, "last EC beats of CU 1");
+    read_from(REG_CU_COUNT, ec_last_cycle + 17, data);
+    if (data !== 32'h2)
+      fail($sformatf("CU_COUNT read %08h at %0d cycles after ec_last of CU 1, expected 00000002",
+                     data, read_accepted_at - ec_last_cycle));
     finish_checks();
   endtask
 
@@ -1214,20 +1369,22 @@ module rdo_tb;
         ready_mode = READY_RANDOM;
         run_plain();
       end
-      "slow":       run_slow();
-      "core_reset": run_core_reset();
-      "cfg_reset":  run_cfg_reset();
-      "axi":        run_axi();
-      "framing":    run_framing();
-      "corners":    run_plain();
-      "extremes":   run_plain();
+      "slow":        run_slow();
+      "core_reset":  run_core_reset();
+      "cfg_reset":   run_cfg_reset();
+      "axi":         run_axi();
+      "framing":     run_framing();
+      "corners":     run_plain();
       "gaps_reset": begin
         input_gap_pct = 35;
         output_gap_pct = 45;
         ready_mode = READY_RANDOM;
         run_gaps_reset();
       end
-      default:      fail($sformatf("unknown test %s", test_name));
+      "first_last":  run_framing();
+      "held_errors": run_held_errors();
+      "cu_count":    run_cu_count();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("BENCH PASS");

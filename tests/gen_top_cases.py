@@ -188,6 +188,7 @@ class Run:
         self.last_cost = 0
         self.last_win = 0
         self.flags = 0
+        self.free = 0
         self.notes = []
         self.segments = []
         self.decoy_wins = 0
@@ -268,12 +269,15 @@ class Run:
     def end_segment(self):
         """Inputs and outputs at the end of a segment and the registers there.
 
-        The bench clears the flags after each segment.
+        Bits [17:16] of the STATUS word mark flags whose value the interface
+        datasheet leaves free, and the bench clears the flags after each
+        segment.
         """
         self.segments.append((self.segment_reset, len(self.mc), len(self.ff), len(self.ec),
-                              len(self.lf), self.status(), self.voids, self.decided,
-                              self.last_cost, self.last_win))
+                              len(self.lf), self.status() | (self.free << 16), self.voids,
+                              self.decided, self.last_cost, self.last_win))
         self.flags = 0
+        self.free = 0
 
     def event(self, mc_index, address, data):
         self.events.append((mc_index, address, data))
@@ -357,8 +361,8 @@ def workload(rng):
 
 def gaps(rng):
     cfg = rm.Config(qmul=9000, qshift=16, dqmul=7, dqshift=0, lambda_=400, edge_weight=40)
-    run = Run("gaps", "six CUs for random gaps on every stream", cfg)
-    for number in range(6):
+    run = Run("gaps", "twelve CUs for random gaps on every stream", cfg)
+    for number in range(12):
         cu = random_cu(rng)
         run.send(cu, number)
         run.decide(cu)
@@ -645,9 +649,10 @@ def framing(rng):
     return run
 
 
-def corners(rng):
+def corners(rng, extreme_rng):
     cfg = rm.Config(lambda_=320, edge_weight=64)
-    run = Run("corners", "ties, every type winning, large background differences, edge term", cfg)
+    run = Run("corners", "ties, every type winning, large background differences, edge term, "
+              "saturating quantizer, all-zero levels, widest shifts", cfg)
     number = 0
 
     def add(cu, claim, what):
@@ -768,14 +773,22 @@ def corners(rng):
     cu = make_cu(rng, descs, preds, orig, bg)
     add(cu, lambda r: r["winner"] == 1 and 0 < bin(r["results"][1].cbf).count("1") <= 12
         and r["results"][1].cbf & 0x555555 == 0, "widest header fields, sparse block flags")
+
+    extremes(run, extreme_rng, number)
     return run
 
 
-def extremes(rng):
+def extremes(run, rng, start):
+    """Saturating quantizer, all-zero levels and the widest shifts."""
     cfg = rm.Config(qmul=16383, qshift=0, dqmul=4095, dqshift=0, lambda_=65535, edge_weight=255)
-    run = Run("extremes", "saturating quantizer, all-zero levels, widest shifts", cfg)
     zero = rm.Config(qmul=1, qshift=31, dqmul=4095, dqshift=0, lambda_=65535, edge_weight=255)
     wide = rm.Config(qmul=16383, qshift=12, dqmul=4095, dqshift=15, lambda_=0, edge_weight=0)
+
+    # Written in the middle of the CU before
+    middle = len(run.mc) - 192
+    for address, value in config_writes(cfg):
+        run.event(middle, address, value)
+
     for number, this in enumerate((cfg, zero, wide)):
         cu = random_cu(rng, types=[2, 1, 2, 0, 1, 2], objects=8)
         cu["preds"][:LANES] = [[rng.choice((0, 255)) for _ in range(rm.SAMPLES)] if d & 3 else p
@@ -786,8 +799,105 @@ def extremes(rng):
             run.event(len(run.mc) + 193, REG_QUANT, quant_reg(wide))
             run.event(len(run.mc) + 193, REG_DEQUANT, dequant_reg(wide))
             run.event(len(run.mc) + 193, REG_LAMBDA, lambda_reg(wide))
-        run.send(cu, number)
+        run.send(cu, start + number)
         run.decide(cu, this)
+
+
+def first_last(rng):
+    run = Run("first_last", "frame fetch first beats that also carry ff_last")
+    cus = [random_cu(rng) for _ in range(6)]
+
+    def ff_first_last(n):
+        beats = rm.ff_beats(cus[n]["orig"], cus[n]["bg"], n)
+        data, first, last, number = beats[0]
+        beats[0] = (data, 1, 1, number)
+        return beats
+
+    # FF drops the first beat of CU 1 and recovers at CU 2's first beat.
+    # MC is then one CU behind and drops CU 1 whole, so CU 1 never starts.
+    run.begin_segment(reset=False)
+    run.send(cus[0], 0)
+    run.decide(cus[0])
+    run.send(cus[1], 1, ff=ff_first_last(1))
+    run.skip_label("FF first beat with ff_last, never started")
+    run.flags |= 2
+    run.lose_context()
+    for n in (2, 3):
+        run.send(cus[n], n)
+        record = run.decide(cus[n])
+        require(record["ctx_valid"] == (n == 3), "first CU after a framing error has ctx_valid 0")
+    run.end_segment()
+
+    # After a core reset the same beat ends no recovery. FF recovers at
+    # CU 5, MC's waiting header of CU 4 is behind, and CU 4 never starts.
+    # Whether the dropped beat sets FF's flag is free.
+    run.begin_segment(reset=True)
+    run.send(cus[4], 4, ff=ff_first_last(4))
+    run.skip_label("FF first beat with ff_last after a core reset, never started")
+    run.free |= 2
+    run.send(cus[5], 5)
+    record = run.decide(cus[5])
+    require(not record["ctx_valid"], "first CU after a core reset has ctx_valid 0")
+    run.end_segment()
+    return run
+
+
+def held_errors(rng):
+    run = Run("held_errors", "framing errors that transfer while their header waits")
+    cus = [random_cu(rng) for _ in range(4)]
+    run.send(cus[0], 0)
+    run.decide(cus[0])
+    run.counts(0, "through CU 0")
+
+    # With run at 0, CU 1's header waits in the ingest while its first
+    # sample beat shows an early mc_last. CU 1 has not started.
+    mc = mc_beats(cus[1], 1)
+    data, first, last, number = mc[1]
+    mc[1] = (data, first, 1, number)
+    run.param(4, "MC beats before the early mc_last", len(run.mc) + 1)
+    run.param(5, "MC beats offered while run is 0", len(run.mc) + 3)
+    run.param(6, "FF beats offered while run is 0", len(run.ff) + 2)
+    run.send(cus[1], 1, mc=mc)
+    run.skip_label("early mc_last while its header waits, never started")
+    run.flags |= 1
+    run.lose_context()
+    run.param(7, "STATUS from four cycles after the early mc_last", run.status())
+    run.send(cus[2], 2)
+    record = run.decide(cus[2])
+    require(not record["ctx_valid"], "first CU after a framing error has ctx_valid 0")
+    run.counts(8, "through CU 2")
+    for index, (name, value) in enumerate((("STATUS", run.status()), ("VOID_COUNT", run.voids),
+                                           ("CU_COUNT", run.decided),
+                                           ("LAST_COST", run.last_cost),
+                                           ("LAST_WIN", run.last_win))):
+        run.param(12 + index, f"{name} after CU 2", value)
+
+    # The bench clears the flags, then MC sends a lone header with mc_first
+    # and mc_last on an idle block, and FF sends nothing
+    run.flags = 0
+    data, first, last, number = mc_beats(cus[3], 3)[0]
+    run.param(17, "MC beats before the lone header", len(run.mc))
+    run.mc.append((data, 1, 1, number))
+    run.skip_label("lone MC header with mc_last, never started")
+    run.flags |= 1
+    run.lose_context()
+    run.param(18, "STATUS from four cycles after the lone header", run.status())
+    run.send(cus[3], 4)
+    record = run.decide(cus[3])
+    require(not record["ctx_valid"], "first CU after a framing error has ctx_valid 0")
+    return run
+
+
+def cu_count(rng):
+    run = Run("cu_count", "CU_COUNT against the last output beats, each stream held in turn")
+    for number in range(2):
+        cu = random_cu(rng)
+        run.send(cu, number)
+        run.decide(cu)
+        if number == 0:
+            run.counts(0, "through CU 0")
+    run.param(4, "LF beats before lf_ready is held low", 192 - 3)
+    run.param(5, "EC beats before ec_ready is held low", 257 + 254)
     return run
 
 
@@ -795,9 +905,15 @@ def main():
     OUT.mkdir(parents=True, exist_ok=True)
     for stale in OUT.glob("*.hex"):
         stale.unlink()
-    for index, build in enumerate((workload, gaps, slow, core_reset, cfg_reset, axi, framing,
-                                   corners, extremes, gaps_reset)):
-        build(random.Random(0x7070 + index)).write()
+
+    # Each run keeps its own seed, so that adding a run changes no other
+    seeds = [random.Random(0x7070 + index) for index in range(13)]
+    runs = (workload(seeds[0]), gaps(seeds[1]), slow(seeds[2]), core_reset(seeds[3]),
+            cfg_reset(seeds[4]), axi(seeds[5]), framing(seeds[6]), corners(seeds[7], seeds[8]),
+            gaps_reset(seeds[9]), first_last(seeds[10]), held_errors(seeds[11]),
+            cu_count(seeds[12]))
+    for run in runs:
+        run.write()
 
 
 if __name__ == "__main__":
