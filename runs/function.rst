@@ -244,3 +244,69 @@ This is reasoning on the RTL, not a proof.
 
 The four-state reset simulation of the top passes
 (``scripts/xprop_reset.sh rdo``: 0 control bits unknown in 231 cycles).
+
+Framing checks at the transfer and CU_COUNT at the ports
+========================================================
+
+Three failing cases of the interface datasheet (sections 4, 8.3 and 8.4)
+gave the ninth RTL change after the freeze (specification, section 11.4).
+
+=============  ==============================================  ==============================================
+run            case                                            outcome on the earlier RTL
+=============  ==============================================  ==============================================
+first_last     frame fetch beat 1 of CU 1 carries ``ff_first``  CU 1 started and counted void
+               and ``ff_last``; the same beat after a core
+               reset
+held_errors    with CTRL.run at 0, CU 1's header, then beat 2   STATUS 0x100 (no flag, ``ctx_valid`` 1) as
+               with ``mc_last``; an idle header with            long as run stays 0, then VOID_COUNT 1;
+               ``mc_first`` and ``mc_last``                      the idle header not flagged at all
+cu_count       ``lf_ready`` low before the last 3 loop filter   CU counted before ``lf_last`` (or
+               beats, then ``ec_ready`` before the last 3       ``ec_last``) transferred
+=============  ==============================================  ==============================================
+
+The earlier RTL judged the framing at the heads of the skid buffers, and
+only when the join advanced, so a beat that transferred while the join was
+held (CTRL.run, the previous CU's decision, the bank interlock) was judged
+only once its header had been dispatched. The ingest now checks each
+stream's beats one cycle after they transfer, from a registered copy of
+their marks, and drops a CU whose header is still in the ingest. A first
+beat that also carries its last mark is dropped. The stream-out counts a
+CU at the port transfers of its two last beats. The three runs were added
+to the top bench, and failed on the earlier RTL (commit 8e53584):
+
+.. code-block:: text
+
+   fail run/test=first_last: BENCH FAIL: VOID_COUNT after framing segment 0: register 01c read 00000001, expected 00000000
+   fail run/test=held_errors: BENCH FAIL: early mc_last with run at 0: STATUS read 00000100 at 7 cycles after MC beat 386 transferred, expected 00000001
+   fail run/test=cu_count: BENCH FAIL: CU_COUNT with the last 3 LF beats of CU 0 held: register 018 read 00000001, expected 00000000
+
+The bench may hold twelve runs, and had eleven, so ``corners`` and
+``extremes`` became one run and ``gaps`` one run of twelve CUs under
+seed 1 (seed 2's six CUs are no longer run). ``signoff run
+signoff/rdo.toml --only lock,design,bench,coverage,mutants -j 6`` at commit
+a73fa52:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  bench        16 of 16 items passed, 48 s
+   PASS  coverage     3 of 3 items passed, 146 s
+   PASS  mutants      2 of 2 items passed, 558 s
+   note: survivor 25 (all): rtl/rdo_lane_cost.sv:64: g_lane[4].u_lane.u_entry.reset stuck at 0 as the condition of 'if (reset) begin', in the logic of g_lane[4].u_lane.u_cost.square_valid
+   note: survivor 104 (control): rtl/rdo_decide.sv:103: 'cost_valid[lane] || !lane_rst_n[lane]' stuck at 1, in the logic of u_decide.g_lane[4].cost_q
+   figures: bench_cycles_per_cu=460
+
+Survivor 104 is survivor 103 of the eighth change, renumbered with the
+changed sources, and stands on the same argument. The four-state reset
+simulation of the top passes (``scripts/xprop_reset.sh rdo``: 0 control
+bits unknown in 231 cycles).
+
+Not covered by a test: a STATUS read is accepted at the earliest seven
+``core_clk`` edges after the beat in error transfers, so the bench would
+pass a flag recorded at edge 5 or 6, where the datasheet allows four. An
+error in CU n+1 while CU n is still in the lanes, the ordinary-traffic case
+of the same cause, was reproduced only by directed simulations outside the
+bench. The CU-number compare waits for pending checks, so its flag can
+come exactly four cycles after the transfer when both streams push in
+back-to-back cycles, with no margin.
