@@ -49,6 +49,11 @@ top     corners                     ties, every type winning, disabled slots, la
                                     differences, the edge term, the widest header fields, then a
                                     saturating quantizer, all-zero levels and the widest shifts
 top     gaps_reset, seed 3          random gaps on every stream and a core reset in mid-CU                passed
+top     first_last                  a frame fetch first beat that also carries ``ff_last``, in traffic    passed
+                                    and after a core reset
+top     held_errors                 framing errors that transfer while their header waits (CTRL.run at    passed
+                                    0), and a lone header with both marks
+top     cu_count                    ``CU_COUNT`` with the last loop filter or entropy coder beats held    passed
 lane    workload                    CUs of all candidate types against the model                          passed
 lane    gaps, seeds 1 and 2         random gaps between dispatch beats                                    passed
 lane    reset, seeds 1 and 2        lane reset in mid-CU and the first beat after it                      passed
