@@ -54,8 +54,10 @@ The block is **not signed off**: the lane is, the top is not.
 The figures below come from the runs named in the last column, whose
 records are in runs/. The function figures were measured by CI at commit
 af92ae3 and run again by CI at a795f4d, cb875d1 and 16feaa0; the top's
-were run again on the RTL of commit f4d3079 (runs/function.rst, Decision
-station reset copies).
+were run again on the RTL of commit a73fa52, the ninth change after the
+freeze (runs/function.rst, Framing checks at the transfer and CU_COUNT at
+the ports). The layout figures of the top (T21 to T33) come from the RTL
+before that change.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -83,7 +85,10 @@ Closed:
 
 - the specification (doc/spec.rst), the interface datasheet (doc/interface.rst) and the design review table (doc/design_review.rst);
 - the bit-exact reference model and the RTL of both levels, with LANES = 6 set from the first synthesis; the RTL is frozen at commit 36cb993 (spec section 11.4), with a lane outline of 190.512 x 128.79 um (24,536.0 um2) and a top outline of 601.56 x 300.78 um (180,937.2 um2), and eight changes after the freeze, each with its reason from a run (spec section 11.4): the fifth, the handshake pops and pushes of the stream unit and the ingest and the ingest's output register (T21's global route, commit 0575cb3), and the sixth, a third reset stage of one register per core unit and lane plus two that gate the handshake ports, with the synchronizer clocked with the other registers (T21's sign-off and T23's placement, commits 6a97f80 and 3a43488), the seventh, the EC port register loaded on `!ec_valid_q || ec_ready` behind its gate (T27's global route, commit b6acb4a), and the eighth, a third-stage reset register for each lane's station in the decision unit (T32's global route, commit f4d3079); bench, coverage, mutants and the four-state reset simulation pass on each (runs/function.rst; survivor 103 of the eighth is argued there), and T33's global route is built from the eighth;
-- the lane bench and the top bench pass, with coverage and mutants at both levels (survivors argued in runs/function.rst), run by CI at commit af92ae3;
+- the lane bench and the top bench pass, with coverage and mutants at both levels (survivors argued in runs/function.rst), run by CI at commit af92ae3, and the top's again at commit a73fa52 (bench 16 of 16, coverage 3 of 3, mutants 2 of 2);
+- the ninth RTL change after the freeze (commits d43bc6e, 04e2836 and 451f85f): the ingest checks each stream's beats one cycle after they transfer, records a framing flag within four cycles, drops a CU whose header is still in the ingest and drops a first beat that also carries its last mark, and `CU_COUNT` counts a CU at the port transfers of its two last beats; the top bench's runs `first_last`, `held_errors` and `cu_count` failed on the earlier RTL and pass on this one (runs/function.rst);
+- `scan_en` is timed in sign-off: both shift modes leave it free, the lane with its 500 ps port budget and the top with half the 10 ns shift period, so its paths to the scan flops and clock gates are bounded by the shift period; the flow still drops its setup in the functional SDC, and the lane's hand-off views keep its setup arcs;
+- the top's clock-tree stage stops again (FLW-0955) when cfg_clk is more than 30 ps off core_clk at the crossing registers at SS or FF, as specification section 15.1 says;
 - the lane, signed off as run L14 and again as L15 from an empty build on a new machine, with the same figures (SIGNOFF PASS, 27 checks, among them rtl, electrical, routing, drc, lvs, ir, slack, clocks, crossings, power, gatesim and equiv), with its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) written from that database, one corner a session;
 - the lane's own checks on L14's and on L15's final database, run by `make checks-lane`: SLVT share (0.36%), layer RC (2.4%), pre-route against extracted slack (92.4%), stage margins, scan shift (2 of 2 chains, 9,957 scan flops) and the four-state reset simulation at both levels;
 - the lane's routed ECO as a stage of its own on the router's database: on L14 it swapped two drivers to SLVT, split the two 107- and 126-load nets that still missed the slew limit, and, after a first try stopped with DRT-1231 on two untouched scan-enable pins, routed them with those pins' nets in its second try without a violation (runs/lane_route.rst, L14);
