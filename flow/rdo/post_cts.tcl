@@ -691,6 +691,8 @@ if {[dict get $offsets slow] > $balance_limit_ps} {
     set offsets [crossing_offsets $cfg_pins $core_pins]
     set step_slow [expr {[dict get $before slow] - [dict get $offsets slow]}]
     set step_fast [expr {[dict get $before fast] - [dict get $offsets fast]}]
+    utl::info FLW 959 [format "first root buffer: %.1f ps at SS, %.1f ps at FF (step %.1f and %.1f ps)" \
+        [dict get $offsets slow] [dict get $offsets fast] $step_slow $step_fast]
     if {$step_slow <= 0.0} {
         utl::error FLW 956 [format "a root buffer moved cfg_clk by %.1f ps at SS" $step_slow]
     }
@@ -713,6 +715,8 @@ if {[dict get $offsets slow] > $balance_limit_ps} {
     }
     clock_parasitics
     set offsets [crossing_offsets $cfg_pins $core_pins]
+    utl::info FLW 959 [format "first batch, %d root buffers: %.1f ps at SS, %.1f ps at FF" $added \
+        [dict get $offsets slow] [dict get $offsets fast]]
 
     # One at a time
     while {$added < $max_buffers} {
@@ -729,6 +733,8 @@ if {[dict get $offsets slow] > $balance_limit_ps} {
         set offsets [crossing_offsets $cfg_pins $core_pins]
         set step_slow [expr {[dict get $before slow] - [dict get $offsets slow]}]
         set step_fast [expr {[dict get $before fast] - [dict get $offsets fast]}]
+        utl::info FLW 959 [format "root buffer %d: %.1f ps at SS, %.1f ps at FF (step %.1f and %.1f ps)" $added \
+            [dict get $offsets slow] [dict get $offsets fast] $step_slow $step_fast]
     }
 }
 
@@ -776,6 +782,9 @@ dict for {corner offset} $offsets {
 }
 dict for {corner offset} $offsets {
     if {abs($offset) > $allowed_ps} {
+        # The balanced but unrepaired tree is kept, so that the miss can be
+        # read without building the tree again. The stage itself stops.
+        write_db $::env(RESULTS_DIR)/4_cts_balance_miss.odb
         utl::error FLW 955 [format "cfg_clk is %.1f ps off core_clk at the crossing registers (%s), over the %.0f ps allowed" $offset $corner $allowed_ps]
     }
 }
