@@ -14,10 +14,14 @@ L2, the first placement of the full lane at 909 ps, missed setup.
 Every failing endpoint was the SE pin of a scan flop, on paths from the
 ``scan_en`` port. The flow leaves ``scan_en`` free so that shift paths get
 hold repair beside the functional ones, and that also timed ``scan_en``
-against 909 ps with the lane's 500 ps input budget. ``scan_en`` changes only
-in shift mode, which its own SDC times at 10 ns, so the flow's functional
-SDC drops the setup check from ``scan_en`` (a written exception, in the
-flow only). Sign-off holds ``scan_en`` at 0 in func by case analysis.
+against 909 ps with the lane's 500 ps input budget. ``scan_en`` switches
+only between the last shift and the capture, within the 10 ns shift period,
+so the flow's functional SDC drops the setup check from ``scan_en`` (a
+written exception, in the flow only). Sign-off holds ``scan_en`` at 0 in
+func by case analysis. Until commit d0753d7 the shift SDC held ``scan_en``
+at 1 by case analysis as well, so no sign-off mode timed the path from the
+port to the scan-enable pins; since then the shift mode leaves it free with
+its input budget, against the 10 ns period.
 
 L3 then met setup at placement with ideal clocks.
 
