@@ -1270,8 +1270,20 @@ module rdo_tb;
     end
   endtask
 
+  // VOID_COUNT read 1,000 cycles after the watched MC beat transferred.
+  // That is twice the time in which a void CU must be counted, so that a
+  // count that comes late shows too.
+  task automatic void_count_after_watch(input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_from(REG_VOID_COUNT, mc_watch_cycle + 1001, data);
+    if (data !== expected)
+      fail($sformatf("%s: VOID_COUNT read %08h at %0d cycles after MC beat %0d transferred, expected %08h",
+                     what, data, read_accepted_at - mc_watch_cycle, mc_watch, expected));
+  endtask
+
   // Framing errors that transfer while their CU's header waits: with run at
-  // 0 behind a finished CU, and on an idle block with no FF beat
+  // 0 behind a finished CU, on an idle block with no FF beat, and with run
+  // at 1 behind a CU still in the lanes
   task automatic run_held_errors();
     open_inputs(param(0), param(1));
     wait_outputs(param(2), param(3), 4000, "CU 0");
@@ -1304,6 +1316,25 @@ module rdo_tb;
     open_inputs(param(17) + 1, param(9));
     status_after_watch(param(18), 100, "lone header with mc_last");
     axi_expect(REG_VOID_COUNT, 32'h0, "VOID_COUNT after the lone header");
+
+    // Wrong mc_cu in CU 5 while its header waits behind CU 4
+    axi_write(REG_STATUS, 32'h1);
+    axi_expect(REG_STATUS, param(19), "STATUS after clearing the flag of the lone header");
+    mc_watch = param(20);
+    mc_watch_seen = 1'b0;
+    open_inputs(param(21), param(22));
+    wait_inputs(param(20) + 1, 0, 2000, "wrong mc_cu in CU 5");
+    status_after_watch(param(25), 100, "wrong mc_cu behind CU 4");
+    wait_outputs(param(23), param(24), 4000, "CU 4");
+    wait_core(16);
+    void_count_after_watch(param(26), "wrong mc_cu behind CU 4");
+    axi_expect(REG_STATUS, param(25), "STATUS after CU 4");
+    axi_expect(REG_CU_COUNT, param(27), "CU_COUNT after CU 4");
+    axi_expect(REG_LAST_COST, param(28), "LAST_COST after CU 4");
+    axi_expect(REG_LAST_WIN, param(29), "LAST_WIN after CU 4");
+
+    axi_write(REG_STATUS, 32'h1);
+    axi_expect(REG_STATUS, param(30), "STATUS after clearing the flag of the wrong mc_cu");
     open_inputs(n_mc, n_ff);
     finish_checks();
   endtask

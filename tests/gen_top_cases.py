@@ -882,9 +882,52 @@ def held_errors(rng):
     run.flags |= 1
     run.lose_context()
     run.param(18, "STATUS from four cycles after the lone header", run.status())
+    run.flags = 0
+    run.param(19, "STATUS after clearing the flag of the lone header", run.status())
     run.send(cus[3], 4)
     record = run.decide(cus[3])
     require(not record["ctx_valid"], "first CU after a framing error has ctx_valid 0")
+
+    # CU 6 follows an error. Every slot has left 1, so a context kept across
+    # the error would change its winning cost.
+    more = [random_cu(rng) for _ in range(2)]
+    more[1]["descs"] = [d | (1 << 20) for d in more[1]["descs"]]
+
+    def after_error(cu, kept):
+        record = run.decide(cu)
+        require(not record["ctx_valid"], "first CU after a framing error has ctx_valid 0")
+        used = list(zip(cu["descs"], cu["preds"]))[:LANES]
+        costs = [rm.lane_cu(d, run.cfg, kept, True, p, cu["orig"], cu["bg"]).cost for d, p in used]
+        require(min(costs) != record["costs"][record["winner"]],
+                "a kept context would change the winning cost after the error")
+
+    def registers(index, what):
+        for offset, (name, value) in enumerate((("STATUS", run.status()),
+                                                ("VOID_COUNT", run.voids),
+                                                ("CU_COUNT", run.decided),
+                                                ("LAST_COST", run.last_cost),
+                                                ("LAST_WIN", run.last_win))):
+            run.param(index + offset, f"{name} {what}", value)
+
+    # CU 5's header waits in the ingest while CU 4 is in the lanes, and its
+    # second sample beat carries a wrong CU number. CU 5 has not started.
+    mc = mc_beats(more[0], 5)
+    data, first, last, number = mc[2]
+    mc[2] = (data, first, last, (number + 2) & 3)
+    run.param(20, "MC beats before the wrong mc_cu", len(run.mc) + 2)
+    run.send(more[0], 5, mc=mc)
+    run.skip_label("wrong mc_cu while its header waits behind CU 4, never started")
+    run.flags |= 1
+    kept = list(run.top.ctx)
+    run.lose_context()
+    run.counts(21, "through CU 5")
+    registers(25, "after CU 4")
+
+    # The bench clears the flag, and CU 6 starts without context
+    run.flags = 0
+    run.param(30, "STATUS after clearing the flag of the wrong mc_cu", run.status())
+    run.send(more[1], 6)
+    after_error(more[1], kept)
     return run
 
 
