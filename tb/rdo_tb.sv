@@ -1283,7 +1283,7 @@ module rdo_tb;
 
   // Framing errors that transfer while their CU's header waits: with run at
   // 0 behind a finished CU, on an idle block with no FF beat, and with run
-  // at 1 behind a CU still in the lanes
+  // at 1 behind a CU still in the lanes or before frame fetch sends the CU
   task automatic run_held_errors();
     open_inputs(param(0), param(1));
     wait_outputs(param(2), param(3), 4000, "CU 0");
@@ -1333,8 +1333,24 @@ module rdo_tb;
     axi_expect(REG_LAST_COST, param(28), "LAST_COST after CU 4");
     axi_expect(REG_LAST_WIN, param(29), "LAST_WIN after CU 4");
 
+    // Early mc_last in CU 7 before frame fetch offers CU 7
     axi_write(REG_STATUS, 32'h1);
     axi_expect(REG_STATUS, param(30), "STATUS after clearing the flag of the wrong mc_cu");
+    mc_watch = param(35);
+    mc_watch_seen = 1'b0;
+    open_inputs(param(36), param(32));
+    wait_inputs(param(35) + 1, 0, 2000, "early mc_last in CU 7");
+    status_after_watch(param(37), 100, "early mc_last before FF offers CU 7");
+    wait_outputs(param(33), param(34), 4000, "CU 6");
+    wait_core(16);
+    void_count_after_watch(param(38), "early mc_last before FF offers CU 7");
+    axi_expect(REG_STATUS, param(37), "STATUS after CU 6");
+    axi_expect(REG_CU_COUNT, param(39), "CU_COUNT after CU 6");
+    axi_expect(REG_LAST_COST, param(40), "LAST_COST after CU 6");
+    axi_expect(REG_LAST_WIN, param(41), "LAST_WIN after CU 6");
+
+    axi_write(REG_STATUS, 32'h1);
+    axi_expect(REG_STATUS, param(42), "STATUS after clearing the flag of the early mc_last");
     open_inputs(n_mc, n_ff);
     finish_checks();
   endtask

@@ -888,10 +888,11 @@ def held_errors(rng):
     record = run.decide(cus[3])
     require(not record["ctx_valid"], "first CU after a framing error has ctx_valid 0")
 
-    # CU 6 follows an error. Every slot has left 1, so a context kept across
-    # the error would change its winning cost.
-    more = [random_cu(rng) for _ in range(2)]
-    more[1]["descs"] = [d | (1 << 20) for d in more[1]["descs"]]
+    # CUs 6 and 8 follow an error. Every slot has left 1, so a context kept
+    # across the error would change their winning cost.
+    more = [random_cu(rng) for _ in range(4)]
+    for n in (1, 3):
+        more[n]["descs"] = [d | (1 << 20) for d in more[n]["descs"]]
 
     def after_error(cu, kept):
         record = run.decide(cu)
@@ -923,11 +924,30 @@ def held_errors(rng):
     run.counts(21, "through CU 5")
     registers(25, "after CU 4")
 
-    # The bench clears the flag, and CU 6 starts without context
+    # The bench clears the flag. MC then sends CU 7's header and an early
+    # mc_last before FF offers CU 7's first beat, while CU 6 is in the lanes.
     run.flags = 0
     run.param(30, "STATUS after clearing the flag of the wrong mc_cu", run.status())
     run.send(more[1], 6)
     after_error(more[1], kept)
+    run.counts(31, "through CU 6")
+    mc = mc_beats(more[2], 7)
+    data, first, last, number = mc[1]
+    mc[1] = (data, first, 1, number)
+    run.param(35, "MC beats before the early mc_last of CU 7", len(run.mc) + 1)
+    run.param(36, "MC beats offered before FF offers CU 7", len(run.mc) + 3)
+    run.send(more[2], 7, mc=mc)
+    run.skip_label("early mc_last before FF offered its first beat, never started")
+    run.flags |= 1
+    kept = list(run.top.ctx)
+    run.lose_context()
+    registers(37, "after CU 6")
+
+    # The bench clears the flag, and CU 8 starts without context
+    run.flags = 0
+    run.param(42, "STATUS after clearing the flag of the early mc_last", run.status())
+    run.send(more[3], 8)
+    after_error(more[3], kept)
     return run
 
 
