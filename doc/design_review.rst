@@ -52,7 +52,8 @@ top     gaps_reset, seed 3          random gaps on every stream and a core reset
 top     first_last                  a frame fetch first beat that also carries ``ff_last``, in traffic    passed
                                     and after a core reset
 top     held_errors                 framing errors that transfer while their header waits (CTRL.run at    passed
-                                    0), and a lone header with both marks
+                                    0, or the previous CU still in the lanes), an MC error before frame
+                                    fetch offers the CU, and a lone header with both marks
 top     cu_count                    ``CU_COUNT`` with the last loop filter or entropy coder beats held    passed
 lane    workload                    CUs of all candidate types against the model                          passed
 lane    gaps, seeds 1 and 2         random gaps between dispatch beats                                    passed

@@ -304,9 +304,59 @@ bits unknown in 231 cycles).
 
 Not covered by a test: a STATUS read is accepted at the earliest seven
 ``core_clk`` edges after the beat in error transfers, so the bench would
-pass a flag recorded at edge 5 or 6, where the datasheet allows four. An
-error in CU n+1 while CU n is still in the lanes, the ordinary-traffic case
-of the same cause, was reproduced only by directed simulations outside the
-bench. The CU-number compare waits for pending checks, so its flag can
-come exactly four cycles after the transfer when both streams push in
-back-to-back cycles, with no margin.
+pass a flag recorded at edge 5 or 6, where the datasheet allows four. The
+CU-number compare waits for pending checks, so its flag can come exactly
+four cycles after the transfer when both streams push in back-to-back
+cycles, with no margin.
+
+Framing errors in ordinary traffic
+----------------------------------
+
+``held_errors`` has two more phases, with CTRL.run at 1 and no other run
+changed:
+
+============================================  ==========================================
+phase                                         checks
+============================================  ==========================================
+MC beat 3 of CU 5 carries CU number 3 while   STATUS 0x1 from 5 to 100 cycles after the
+CU 4 is still in the lanes and CU 5's header  transfer (``ctx_valid`` 0 across CU 4's
+waits in the ingest                           decision), VOID_COUNT 0 at 1,000 cycles,
+                                              CU 6 streamed without context
+CU 7's header, an early ``mc_last`` and one   the same, with frame fetch held at the end
+more MC beat while frame fetch has not yet    of CU 6 until the flag is cleared; CU 8
+offered CU 7                                  without context; VOID_COUNT 0 and STATUS
+                                              0x100 at the end
+============================================  ==========================================
+
+On the RTL before the change (commit 04e2836), the bench stops at its
+first phase. With its stop on failure removed in a scratch copy, the new
+phases failed as follows (Verilator, the bench alone):
+
+.. code-block:: text
+
+   BENCH FAIL: wrong mc_cu behind CU 4: STATUS read 00000000 at 8 cycles after MC beat 1543 transferred, expected 00000001
+   BENCH FAIL: wrong mc_cu behind CU 4: VOID_COUNT read 00000002 at 1002 cycles after MC beat 1543 transferred, expected 00000000
+   BENCH FAIL: early mc_last before FF offers CU 7: STATUS read 00000000 at 8 cycles after MC beat 2312 transferred, expected 00000001
+   BENCH FAIL: VOID_COUNT at the end: register 01c read 00000003, expected 00000000
+
+``signoff run signoff/rdo.toml --only lock,design,bench,coverage,mutants
+-j 6`` at commit 7de0bba:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        16 of 16 items passed, 42 s
+   PASS  coverage     3 of 3 items passed, 102 s
+   PASS  mutants      2 of 2 items passed, 512 s
+   figures: bench_cycles_per_cu=460
+
+The survivors are 25 and 104, as above. Still not covered: VOID_COUNT is
+read at 1,000 cycles, twice the 500 cycles of the datasheet's section 4,
+because the earlier RTL counted the void just after 500 cycles and a read
+at the limit would have missed it. The second phase's own VOID_COUNT read
+cannot show the earlier RTL's fault, which made CU 7 void only once frame
+fetch offered it, so only the final reads show it. The first phase takes
+CU 5 as not started because CU 4's decision comes about 60 cycles after
+the flag, a lane latency that the bench does not observe. Whether a
+dropped CU takes a bank is not observable at the ports.
