@@ -681,6 +681,21 @@ proc worse_offset {offsets} {
     return [expr {max(abs([dict get $offsets slow]), abs([dict get $offsets fast]))}]
 }
 
+# The root buffers with their 60 um links grow about 0.45 ps from FF to SS
+# for each ps at SS, and core_clk's tree at the crossing registers 0.36
+# (run T34: steps of 102.6 to 108.8 ps at SS and 56.5 to 59.1 at FF,
+# registers at 702.2 and 451.7 ps). The corners then drift apart as the
+# chain grows, and T34 ended 61 ps apart (-30.4 ps at SS, +30.6 at FF),
+# which no count of such buffers brings within 30 ps. A BUFx12f beside the
+# root grew 0.29 ps for each ps (run T4: 12.7 ps at SS, 9.0 at FF), so the
+# root buffers stop 200 ps short of core_clk at SS, and the rest is made
+# up by BUFx12f beside the root, which closes the gap between the corners.
+set fine_range_ps 200.0
+set fine_buffer BUFx12f_ASAP7_75t_L
+if {[lsearch -exact [split [string trim $::env(CTS_BUF_LIST)]] $fine_buffer] < 0} {
+    utl::error FLW 957 "$fine_buffer is not among the clock buffers"
+}
+
 set added 0
 set offsets [crossing_offsets $cfg_pins $core_pins]
 if {[dict get $offsets slow] > $balance_limit_ps} {
@@ -704,6 +719,7 @@ if {[dict get $offsets slow] > $balance_limit_ps} {
         set predicted [dict create \
             slow [expr {[dict get $offsets slow] - $count * $step_slow}] \
             fast [expr {[dict get $offsets fast] - $count * $step_fast}]]
+        if {[dict get $predicted slow] < $fine_range_ps} break
         if {[worse_offset $predicted] < $best_offset} {
             set best $count
             set best_offset [worse_offset $predicted]
@@ -719,7 +735,7 @@ if {[dict get $offsets slow] > $balance_limit_ps} {
         [dict get $offsets slow] [dict get $offsets fast]]
 
     # One at a time
-    while {$added < $max_buffers} {
+    while {$added < $max_buffers && [dict get $offsets slow] >= $fine_range_ps} {
         set predicted [dict create \
             slow [expr {[dict get $offsets slow] - $step_slow}] \
             fast [expr {[dict get $offsets fast] - $step_fast}]]
@@ -750,9 +766,9 @@ if {[dict get $offsets slow] > $balance_limit_ps} {
 # between about 80 and 190 ps and the next incremental route stopped with
 # GRT-0116 (run T21).
 set fine_step {}
-while {[worse_offset $offsets] > $allowed_ps && $added < $max_buffers} {
+while {$added < $max_buffers} {
     if {$fine_step eq ""} {
-        if {[dict get $offsets slow] < -10.0} break
+        if {[dict get $offsets slow] < -10.0 || [worse_offset $offsets] <= $balance_limit_ps} break
     } else {
         set predicted [dict create \
             slow [expr {[dict get $offsets slow] - [dict get $fine_step slow]}] \
@@ -760,7 +776,7 @@ while {[worse_offset $offsets] > $allowed_ps && $added < $max_buffers} {
         if {[worse_offset $predicted] >= [worse_offset $offsets]} break
     }
     set before $offsets
-    add_root_buffer $root_net $delay_buffer $added cfg_clk_balance 0
+    add_root_buffer $root_net $fine_buffer $added cfg_clk_balance 0
     incr added
     clock_parasitics
     set offsets [crossing_offsets $cfg_pins $core_pins]
