@@ -20,11 +20,11 @@ rdo_lane,cell_area_um2,10325.5
 rdo_lane,core_area_um2,23851
 rdo_lane,die_area_um2,24536
 rdo_lane,excepted_endpoints,0
-rdo_lane,exceptions,2
+rdo_lane,exceptions,1
 rdo_lane,hold_slack_ns,0.002933
 rdo_lane,period_ns,0.909
 rdo_lane,power_mw,56.0117
 rdo_lane,setup_slack_ns,0.012879
 rdo_lane,synth_cells,68550
-rdo_lane,timed_endpoints,41370
+rdo_lane,timed_endpoints,51387
 rdo_lane,wire_length_um,412763
