@@ -15,12 +15,12 @@ hooks. The lane is hardened once and placed six times.
 ![Top after routing](doc/img/rdo_top_route.png)
 
 The picture is the detail-routed top of run T31 (in runs/), the router's
-database before the routed ECO, drawn from its DEF (T33, the current
-flow's top, was in detailed routing when it was last updated), 601.6 x 300.8 um, with
+database before the routed ECO, drawn from its DEF (no later top has been
+drawn; T34, the current flow's top, has not yet been routed), 601.6 x 300.8 um, with
 the six lane abstracts in two rows, the top's own cells in the north band
 and the channels between the lanes. doc/img/rdo_lane_route.png shows the
-signed-off lane L14 after detailed routing and its routed ECO (L15, built
-again from an empty build, has the same figures and was not drawn), with the
+signed-off lane L14 after detailed routing and its routed ECO (L15 and L16,
+built again from empty builds, have the same figures and were not drawn), with the
 three SRAM columns at the north-east. scripts/layout_png.py made both
 pictures.
 
@@ -28,13 +28,14 @@ pictures.
 
 The block is **not signed off**: the lane is, the top is not.
 
-- Lane: run L15, the lane flow from an empty build on a new machine
-  (commits 7a97304 and e7d7735), gave **SIGNOFF PASS** in a whole
-  `signoff run signoff/rdo_lane.toml -j 8 --record` at commit cb875d1, 27
-  checks passed, with every recorded figure equal to that of the earlier
-  lane L14 (runs/lane_route.rst, L15 routed, routed ECO and sign-off).
-  `make checks-lane` passed on the same database. The top's hand-off views
-  of the lane are written from it.
+- Lane: run L16, the lane flow from an empty build on a new machine
+  (commit 5a4bda0), gave **SIGNOFF PASS** in a whole
+  `signoff run signoff/rdo_lane.toml -j 6 --record` at commit 4439bc2, 27
+  checks passed, with `scan_en` now timed in the shift mode (51,387 timed
+  endpoints against L15's 41,370; setup, hold, wire, power and area equal
+  to L14's and L15's) (runs/lane_route.rst, L16). `make checks-lane`
+  passed on the same database. The top's hand-off views of the lane are
+  written from it.
 - Top: the last whole sign-off run of the top is T21's (commit 32344ab,
   on the views of the earlier lane L13), which gave SIGNOFF FAIL with
   setup 98.8 ps and hold 31.8 ps short (runs/top_route.rst, T21 sign-off).
@@ -43,27 +44,33 @@ The block is **not signed off**: the lane is, the top is not.
   detailed routing; its routed ECO stopped on pins without access point
   when it routed the changed nets alone, and read -205.3 ps of setup when
   it routed the whole die again (runs/top_route.rst, T31 routed ECO and
-  T31 ECO with a full route). The current flow, T33 (commit f4d3079, on
-  L15's hand-off views from synthesis, with the top's own layer set-up),
-  met setup (+0.09 ps) and hold (+9.6 ps) at global route with no
-  overflow, and was detail-routed to 0 violations in 1 h 22 min; its
-  router database reads -54.7 ps of setup and -20.6 ps of hold extracted,
-  and the routed ECO's first dry run on it stopped on a port in its slew
-  step (runs/top_route.rst, T33 routed).
+  T31 ECO with a full route). T33 (commit f4d3079, the RTL before the
+  ninth change, on L15's hand-off views) met setup (+0.09 ps) and hold
+  (+9.6 ps) at global route with no overflow, and was detail-routed to 0
+  violations in 1 h 22 min; its router database reads -54.7 ps of setup
+  and -20.6 ps of hold extracted (runs/top_route.rst, T33 routed). The
+  current flow, T34 (the ninth RTL change, on L16's views, commit
+  de42347), has a clock tree with cfg_clk within 30 ps of core_clk at the
+  crossings (-21.6 ps at SS, +24.6 ps at FF), setup -26.4 ps after the
+  tree's repair, and a hold repair that started from -83.7 ps on 3,412
+  endpoints, mostly port registers; it has not reached global route
+  (runs/top_route.rst, T34).
 
 The figures below come from the runs named in the last column, whose
 records are in runs/. The function figures were measured by CI at commit
 af92ae3 and run again by CI at a795f4d, cb875d1 and 16feaa0; the top's
 were run again on the RTL of commit a73fa52, the ninth change after the
-freeze (runs/function.rst, Framing checks at the transfer and CU_COUNT at
-the ports). The layout figures of the top (T21 to T33) come from the RTL
-before that change.
+freeze, and again at 7de0bba with the bench's framing cases in ordinary
+traffic (runs/function.rst, Framing checks at the transfer and CU_COUNT at
+the ports). The layout figures of the top from T21 to T33 come from the
+RTL before that change, T34's from the RTL after it. CI passed at commit
+5a4bda0.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +12.9 ps at sign-off; +46.1 ps placed, +35.9 ps after the clock tree, +22.5 ps at global route (L14 and L15 alike); top +0.09 ps (TNS 0) at global route (T33); -0.23 ps at global route and -70.0 ps extracted after detailed routing (T31, on the lane's implementation views), -98.8 ps at sign-off (T21) | L15, T33, T31, T21 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +11.6 ps at SS, +2.9 ps at FF at sign-off (L14 and L15 alike); top +9.6 ps at global route (T33); +10.0 ps at global route and -32.4 ps extracted after detailed routing (T31), -31.8 ps at FF at sign-off (T21) | L15, T33, T31, T21 |
-| clock tree | reported | lane latency 272.8 ps, skew 64.6 ps, port skew 16.9 ps (L14); top, in the clock-tree stage: lanes within 12.2 ps of the top registers' mean at SS and 22.3 ps at FF, cfg_clk -11.8 ps off core_clk at the crossings at SS and +28.3 ps at FF, register-tree leaves 636.7 to 680.4 ps at SS (T30); T31 -12.0 ps at SS and +33.7 ps at FF, 3.7 ps over the 30 ps allowed; T33 -29.4 ps at SS and +26.9 ps at FF, leaves 668.3 to 709.1 ps at SS | L14, T30, T31, T33 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +12.9 ps at sign-off; +46.1 ps placed, +35.9 ps after the clock tree, +22.5 ps at global route (L14, L15 and L16 alike); top -26.4 ps after the clock tree's repair (T34), +0.09 ps (TNS 0) at global route on the RTL before the ninth change (T33); -0.23 ps at global route and -70.0 ps extracted after detailed routing (T31, on the lane's implementation views), -98.8 ps at sign-off (T21) | L16, T34, T33, T31, T21 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +11.6 ps at SS, +2.9 ps at FF at sign-off (L14, L15 and L16 alike); top -83.7 ps before the clock tree's hold repair (T34, not finished); +9.6 ps at global route on the RTL before the ninth change (T33); +10.0 ps at global route and -32.4 ps extracted after detailed routing (T31), -31.8 ps at FF at sign-off (T21) | L16, T34, T33, T31, T21 |
+| clock tree | reported | lane latency 272.8 ps, skew 64.6 ps, port skew 16.9 ps (L14); top, in the clock-tree stage: lanes within 10.3 ps of the top registers' mean at SS and 20.7 ps at FF, cfg_clk -21.6 ps off core_clk at the crossings at SS and +24.6 ps at FF, register-tree leaves 683.1 to 725.5 ps at SS (T34); the first T34 tree stopped at -30.4 and +30.6 ps (FLW-0955) | L14, T34 |
 | throughput | one CU per 800 cycles | 458 cycles per CU (lane sign-off bench), 460 (top bench workload) | L14 |
 | decision loop | 7 cycles at most | 6 cycles from the lane's cost to the next header | RTL, spec 10.1 |
 | port budgets | MC 360, FF 450, EC 410, LF 360, AXI 910 ps | in the SDC of each mode; the lane's sign-off passes its port checks (L14) | L14 |
@@ -77,7 +84,7 @@ before that change.
 | stage margins | drift within each margin | within every margin, largest -7.0 ps under it at the clock tree (L14) | L14 |
 | routing and DRC | no violation | lane 0 router and 0 DRC violations (L14, L15); top 0 router violations (T31, and T31's ECO with a full route), no global-route overflow (T33), drc passes on 379 of 1,891 windows (T21) | L15, T31, T33, T21 |
 | size | about 209,000 cells, 32 SRAMs | 428,724 cells, 24 SRAMs (six lanes) | L1 |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 27 checks (L14, and L15 from an empty build); top SIGNOFF FAIL, open: slack, clocks, electrical, gatesim, structure, crossings, levels (T21) | L15, T21 |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 27 checks (L14, L15 and L16 from empty builds); top SIGNOFF FAIL, open: slack, clocks, electrical, gatesim, structure, crossings, levels (T21) | L16, T21 |
 
 ## Closed and open
 
@@ -86,29 +93,31 @@ Closed:
 - the specification (doc/spec.rst), the interface datasheet (doc/interface.rst) and the design review table (doc/design_review.rst);
 - the bit-exact reference model and the RTL of both levels, with LANES = 6 set from the first synthesis; the RTL is frozen at commit 36cb993 (spec section 11.4), with a lane outline of 190.512 x 128.79 um (24,536.0 um2) and a top outline of 601.56 x 300.78 um (180,937.2 um2), and eight changes after the freeze, each with its reason from a run (spec section 11.4): the fifth, the handshake pops and pushes of the stream unit and the ingest and the ingest's output register (T21's global route, commit 0575cb3), and the sixth, a third reset stage of one register per core unit and lane plus two that gate the handshake ports, with the synchronizer clocked with the other registers (T21's sign-off and T23's placement, commits 6a97f80 and 3a43488), the seventh, the EC port register loaded on `!ec_valid_q || ec_ready` behind its gate (T27's global route, commit b6acb4a), and the eighth, a third-stage reset register for each lane's station in the decision unit (T32's global route, commit f4d3079); bench, coverage, mutants and the four-state reset simulation pass on each (runs/function.rst; survivor 103 of the eighth is argued there), and T33's global route is built from the eighth;
 - the lane bench and the top bench pass, with coverage and mutants at both levels (survivors argued in runs/function.rst), run by CI at commit af92ae3, and the top's again at commit a73fa52 (bench 16 of 16, coverage 3 of 3, mutants 2 of 2);
-- the ninth RTL change after the freeze (commits d43bc6e, 04e2836 and 451f85f): the ingest checks each stream's beats one cycle after they transfer, records a framing flag within four cycles, drops a CU whose header is still in the ingest and drops a first beat that also carries its last mark, and `CU_COUNT` counts a CU at the port transfers of its two last beats; the top bench's runs `first_last`, `held_errors` and `cu_count` failed on the earlier RTL and pass on this one (runs/function.rst);
+- the ninth RTL change after the freeze (commits d43bc6e, 04e2836 and 451f85f): the ingest checks each stream's beats one cycle after they transfer, records a framing flag within four cycles, drops a CU whose header is still in the ingest and drops a first beat that also carries its last mark, and `CU_COUNT` counts a CU at the port transfers of its two last beats; the top bench's runs `first_last`, `held_errors` and `cu_count` failed on the earlier RTL and pass on this one, `held_errors` with the ordinary-traffic cases too (an error in the next CU while a CU is in the lanes, and an MC error before frame fetch offers the CU; runs/function.rst, Framing errors in ordinary traffic);
 - `scan_en` is timed in sign-off: both shift modes leave it free, the lane with its 500 ps port budget and the top with half the 10 ns shift period, so its paths to the scan flops and clock gates are bounded by the shift period; the flow still drops its setup in the functional SDC, and the lane's hand-off views keep its setup arcs;
-- the top's clock-tree stage stops again (FLW-0955) when cfg_clk is more than 30 ps off core_clk at the crossing registers at SS or FF, as specification section 15.1 says;
-- the lane, signed off as run L14 and again as L15 from an empty build on a new machine, with the same figures (SIGNOFF PASS, 27 checks, among them rtl, electrical, routing, drc, lvs, ir, slack, clocks, crossings, power, gatesim and equiv), with its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) written from that database, one corner a session;
-- the lane's own checks on L14's and on L15's final database, run by `make checks-lane`: SLVT share (0.36%), layer RC (2.4%), pre-route against extracted slack (92.4%), stage margins, scan shift (2 of 2 chains, 9,957 scan flops) and the four-state reset simulation at both levels;
+- the top's clock-tree stage stops again (FLW-0955) when cfg_clk is more than 30 ps off core_clk at the crossing registers at SS or FF, as specification section 15.1 says; T34's first tree stopped there (-30.4 and +30.6 ps), and with the last 200 ps of the balance made up by BUFx12f beside the root its second tree is within it (-21.6 and +24.6 ps; runs/top_route.rst, T34);
+- the lane, signed off as run L14 and again as L15 and L16 from empty builds on new machines, with the same figures (L16 with `scan_en` timed in shift) (SIGNOFF PASS, 27 checks, among them rtl, electrical, routing, drc, lvs, ir, slack, clocks, crossings, power, gatesim and equiv), with its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) written from that database, one corner a session;
+- the lane's own checks on L14's, L15's and L16's final databases, run by `make checks-lane`: SLVT share (0.36%), layer RC (2.4%), pre-route against extracted slack (92.4%), stage margins, scan shift (2 of 2 chains, 9,957 scan flops) and the four-state reset simulation at both levels;
 - the lane's routed ECO as a stage of its own on the router's database: on L14 it swapped two drivers to SLVT, split the two 107- and 126-load nets that still missed the slew limit, and, after a first try stopped with DRT-1231 on two untouched scan-enable pins, routed them with those pins' nets in its second try without a violation (runs/lane_route.rst, L14);
 - the top's placement meets setup at SS with the handshake and mark pins in the middle of each bus (T26: +21.8 ps; T25 missed by 20.6 ps with `ec_ready` at the bus's east end);
-- the top's clock tree delays every early leaf to the latest, the port registers to the SDC's reference register and the lanes to the top's registers, and balances cfg_clk to core_clk at the crossing registers within 30 ps at SS and FF with a last buffer beside its root (T30: -11.8 and +28.3 ps; T33: -29.4 and +26.9 ps);
+- the top's clock tree delays every early leaf to the latest, the port registers to the SDC's reference register and the lanes to the top's registers, and balances cfg_clk to core_clk at the crossing registers within 30 ps at SS and FF with a last buffer beside its root (T30: -11.8 and +28.3 ps; T33: -29.4 and +26.9 ps; T34: -21.6 and +24.6 ps);
 - the top's global route on L14's final views meets setup and hold without overflow (T30: 0.0 ps, TNS 0, hold +8.8 ps, read again; runs/top_route.rst, T30), and its detailed route converges to 0 violations in 3 h 17 min at 8 threads (T30 routed);
 - every top stage from synthesis on reads the lane's hand-off views, and the top has a layer set-up of its own (commit bbccfe4): on T31's global route the implementation views of the lane had hidden 24.9 ps of hold, and the top's own C brought the median gap between extracted and estimated setup slack of the 300 worst endpoints from -20.3 to -6.3 ps (runs/top_route.rst, Drift from T31's global route to its extraction); the design carries the library's 320 ps transition limit, so that repair sees lane pins and ports;
-- T33, the current flow, meets setup (+0.09 ps) and hold (+9.6 ps) at global route with no overflow and cfg_clk within 30 ps of core_clk at the crossings (runs/top_route.rst, T33);
-- CI passed at commits cb875d1, 16feaa0 and eab0d44 (the merge of the current flow and the eighth RTL change), run in a fresh clone with an empty HOME (4 passed, 0 failed, 19 to 20 minutes each): function checks of both levels, the lane flow through placement and the early sign-off of both levels. Later commits change the top's routed ECO stage, which CI does not run, the records and this README.
+- T33, on the RTL before the ninth change, met setup (+0.09 ps) and hold (+9.6 ps) at global route with no overflow and cfg_clk within 30 ps of core_clk at the crossings (runs/top_route.rst, T33);
+- CI passed at commits cb875d1, 16feaa0, eab0d44 and 5a4bda0 (the ninth RTL change with its constraints and flow), run in a fresh clone with an empty HOME (4 passed, 0 failed, 19 to 22 minutes each): function checks of both levels, the lane flow through placement and the early sign-off of both levels. Later commits change the top's bench (whose function checks passed at 7de0bba), the top's clock-tree hook, which CI does not run, the records and this README; the early sign-off of T34's placement passed its five checks (lock, placement, constrained, exceptions, sdc);
 
 Open:
 
-- The top is not signed off. T33 (the current flow) is detail-routed (extracted -54.7 ps setup, -20.6 ps hold, 84 slew pins, 63 clock pins over 55 ps); its routed ECO, finish, views and sign-off follow. The ECO's slew step takes the ports that the design's transition limit now flags for pins and stops (STA-2204); that is not yet fixed.
+- The top is not signed off. T34, the current flow on the ninth RTL change, was stopped in its clock-tree stage's hold repair when this session's time ran out: setup -26.4 ps after the tree's repair (T33: -15.7 ps), hold from -83.7 ps on 3,412 endpoints, most of them port registers of the ingest and the AXI slave, held at -49.8 ps on `u_ingest/mark_cu_q[1]`, one of the ninth change's registers that copy the ports' marks, for over 3,000 iterations. That path has not been read. Global route, detailed route, the routed ECO, finish, views and sign-off of the top follow.
+- Two flow changes have not yet run on a top: the output-port buffers of the global-route hook (commit 572d0ce), and the routed ECO's slew step that skips ports (commit 2377b3b), which T33's dry run had stopped with STA-2204.
 - The top's routed ECO has no working form yet. Routing only the changed nets stopped T31's ECO five times on register SE or SI pins without access point (DRT-1231) on nets that it had not touched. Routing the whole die again on its guides after the repairs (the stage's form since commit 986f110) routed T31 to 0 violations in 1 h 48 min with every clock pin within its limit, but read -205.3 ps of setup against the repairs' estimates. The round's netlist, rebuilt by a dry run and timed with its extracted SPEF, reads the same: the worst paths cross the die into the lanes' read-address copies, the FF ingest entries and the EC port register, and the worst runs through the round's own repair buffers on a tree that goes west over lane 0 and back east along the channel, with a repair net of twice the capacitance that its span needs (runs/top_route.rst, Where T31's full-route round lost its setup). Its routed wires were not kept; the stage now keeps each round's database (commit 2d5de5e).
-- T31's clock tree left cfg_clk 33.7 ps after core_clk at the crossing registers at FF (FLW-0955) and T32's 30.5 ps; T33's is within the 30 ps at the clock tree (+26.9 ps at FF), with 3 ps to spare, and its routed figure is not yet known.
+- The cfg_clk balance meets the 30 ps at the clock tree (T34: 5.4 ps to spare at SS, after one stop); its routed figure is not yet known, and the BUFx12f steps (0.40 ps from FF to SS for each ps at SS in T34) leave little room if a later tree needs more of them.
 - Global route is optimistic on the top's long data nets, and its estimate misreads some clock nets: T31's worst setup path gained 88 ps on a chain of three long-wire repeaters, and its worst hold path lost 45 ps in its launch clock, whose tree nets read about half of the estimated capacitance (runs/top_route.rst, Drift from T31's global route to its extraction). The top's own layer set-up takes two thirds of the median drift away; the rest is left to the routed ECO.
 - Repair leaves 38 ports over the 320 ps transition limit on T33's global route (29 `s_axil_rdata`, 9 `scan_out`). Their port buffers sit far from the ports (`scan_out_buffer_14` 394 um from `scan_out[14]`, `output511` 197 um from `s_axil_rdata[0]`), and repair_design run again on that global route in a probe repaired 2 of the 40 nets; why it leaves the rest has not been found, and placing the port buffers at their ports is the change that this points to.
 - The top's routed ECO holds register clock pins to 55 ps at TT (sign-off's limit is 60 ps), by splitting leaf nets behind new buffers; whether the split leaves meet the limit once routed is not yet known.
 - T21's sign-off items (runs/top_route.rst, T21 sign-off) stay open until the top is signed off again. On T30's global-route netlist (a `signoff run --only` on a copy of the configuration, no sign-off) the gate-level bench passed 22 of 22 items and crossings 4 of 4, and structure found 22 unread AXI inputs that the specification leaves unread (address bits [1:0], protection types, write strobes, write data [31:24]), now listed. Flat timing and the scan shift of a final top (on T27's global-route netlist all 15 chains shift) wait for the routed top.
-- On a free machine the lane takes 3 h 20 min from synthesis to its hand-off views (L15). The top now starts from those views and takes about 1 h 20 min to its global route (T33) and 1 h 50 min for a detailed route of the whole die; its routed ECO, final report, views and sign-off follow, so `make signoff` from an empty build/ takes more than one session and has not been run to its end.
+- On a free machine the lane takes 3 h 20 min from synthesis to its hand-off views (L15; L16 took 3 h 43 min beside other work). The top now starts from those views and takes about 1 h 20 min to its global route (T33) and 1 h 50 min for a detailed route of the whole die; its routed ECO, final report, views and sign-off follow, so `make signoff` from an empty build/ takes more than one session and has not been run to its end.
+- The top bench cannot read STATUS sooner than 7 to 8 `core_clk` cycles after a beat transfers, so a framing flag recorded at cycle 5 to 7 would pass where the datasheet allows four; the CU-number flag can come exactly four cycles after the transfer, with no margin; VOID_COUNT is read 1,000 cycles after the error, not at its 500-cycle limit; and the bench's first ordinary-traffic case takes the CU as not started because of a lane latency that it does not observe (runs/function.rst).
 - The lane flow has no fanout cap, so nets of 100 loads and more reach routing and need the routed ECO's split.
 - The lane is 2.8 times the requirements' estimate of 24,000 cells, so the block holds 24 SRAMs instead of 32.
 - The locked planned sizes (48,000 cells a lane, 34,000 for the top) are twice the requirements' estimates (24,000 and 17,000). The size check passes against the locked figures; against the requirements' estimates the lane would fail.
