@@ -29,6 +29,7 @@ L12  lane   clock tree      +4.6    0       \-      \-        \-      10,442  la
 L13  lane   GDS             +2.0    0       +6.0    0         0       10,354  lane_route.rst
 L14  lane   GDS             +12.9   0       +2.9    0         0       10,326  lane_route.rst
 L15  lane   GDS             +12.9   0       +2.9    0         0       10,326  lane_route.rst
+L16  lane   GDS             +12.9   0       +2.9    0         0       10,326  lane_route.rst
 T1   top    placement       \-      \-      +0.4    53.9%     \-      14,080  top_place.rst
 T2   top    global route    -390.4  -21900  0       0         \-      4,657   top_place.rst
 T3   top    clock tree      -173.2  -3130   -0.4    \-        \-      5,848   top_place.rst
@@ -62,6 +63,7 @@ T30  top    detailed route  -75.1   \-      -27.3   0         0       \-      to
 T31  top    detailed route  -70.0   \-      -32.4   0         0       \-      top_route.rst
 T32  top    global route    -85.3   -202.1  +9.6    0         \-      \-      top_route.rst
 T33  top    detailed route  -54.7   \-      -20.6   0         0       \-      top_route.rst
+T34  top    clock tree      -26.4   -2,225  -83.7   \-        \-      \-      top_route.rst
 I1   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 I2   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 ===  =====  ==============  ======  ======  ======  ========  ======  ======  ==============
@@ -123,4 +125,12 @@ global-route estimates (runs/top_route.rst, T32 and T33). T22 and T25
 stopped in the clock tree with GRT-0116, T25's figures being those of its
 repair; T24's WNS and TNS are those of its placed database (it was stopped
 in the clock tree on wrong lane views), and T23's too.
+
+L16 is the lane flow from an empty build on another new machine, with
+``scan_en`` timed in the shift mode; its figures are those of its sign-off
+run, which gave SIGNOFF PASS (runs/lane_route.rst, L16). T34 is the top
+flow of the ninth RTL change on L16's views; its first clock tree stopped
+at the cfg_clk balance (FLW-0955), and its WNS and TNS are those after the
+second tree's setup repair, its hold the figure at which its hold repair
+started; it was stopped in that repair (runs/top_route.rst, T34).
 
