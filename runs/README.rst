@@ -63,7 +63,7 @@ T30  top    detailed route  -75.1   \-      -27.3   0         0       \-      to
 T31  top    detailed route  -70.0   \-      -32.4   0         0       \-      top_route.rst
 T32  top    global route    -85.3   -202.1  +9.6    0         \-      \-      top_route.rst
 T33  top    detailed route  -54.7   \-      -20.6   0         0       \-      top_route.rst
-T34  top    clock tree      -26.4   -2,225  -24.9   \-        \-      \-      top_route.rst
+T34  top    global route    -50.3   -5,869  +10.0   0         \-      \-      top_route.rst
 I1   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 I2   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 ===  =====  ==============  ======  ======  ======  ========  ======  ======  ==============
@@ -130,7 +130,7 @@ L16 is the lane flow from an empty build on another new machine, with
 ``scan_en`` timed in the shift mode; its figures are those of its sign-off
 run, which gave SIGNOFF PASS (runs/lane_route.rst, L16). T34 is the top
 flow of the ninth RTL change on L16's views; its first clock tree stopped
-at the cfg_clk balance (FLW-0955), and its WNS and TNS are those after the
-second tree's setup repair, its hold that after the stage's hold repair
-(runs/top_route.rst, T34).
+at the cfg_clk balance (FLW-0955); its WNS, TNS and hold are those after
+the repairs of its global route, as the stage's log gives them, the hold
+being the repair's 10 ps margin (runs/top_route.rst, T34).
 

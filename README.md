@@ -51,8 +51,11 @@ The block is **not signed off**: the lane is, the top is not.
   and -20.6 ps of hold extracted (runs/top_route.rst, T33 routed). The
   current flow, T34 (the ninth RTL change, on L16's views, commit
   de42347), has a clock tree with cfg_clk within 30 ps of core_clk at the
-  crossings (-21.6 ps at SS, +24.6 ps at FF), and setup -26.4 ps and
-  hold -24.9 ps after the tree's repairs (runs/top_route.rst, T34).
+  crossings (-21.6 ps at SS, +24.6 ps at FF), setup -26.4 ps and hold
+  -24.9 ps after the tree's repairs, and a global route with no overflow
+  that ends its repairs at -50.3 ps of setup (132 endpoints, the frame
+  fetch entries of the ingest) with hold within its 10 ps margin
+  (runs/top_route.rst, T34).
 
 The figures below come from the runs named in the last column, whose
 records are in runs/. The function figures were measured by CI at commit
@@ -66,8 +69,8 @@ RTL before that change, T34's from the RTL after it. CI passed at commit
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +12.9 ps at sign-off; +46.1 ps placed, +35.9 ps after the clock tree, +22.5 ps at global route (L14, L15 and L16 alike); top -26.4 ps after the clock tree's repair (T34), +0.09 ps (TNS 0) at global route on the RTL before the ninth change (T33); -0.23 ps at global route and -70.0 ps extracted after detailed routing (T31, on the lane's implementation views), -98.8 ps at sign-off (T21) | L16, T34, T33, T31, T21 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +11.6 ps at SS, +2.9 ps at FF at sign-off (L14, L15 and L16 alike); top -24.9 ps after the clock tree's hold repair (T34); +9.6 ps at global route on the RTL before the ninth change (T33); +10.0 ps at global route and -32.4 ps extracted after detailed routing (T31), -31.8 ps at FF at sign-off (T21) | L16, T34, T33, T31, T21 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +12.9 ps at sign-off; +46.1 ps placed, +35.9 ps after the clock tree, +22.5 ps at global route (L14, L15 and L16 alike); top -50.3 ps at global route and -26.4 ps after the clock tree's repair (T34), +0.09 ps (TNS 0) at global route on the RTL before the ninth change (T33); -0.23 ps at global route and -70.0 ps extracted after detailed routing (T31, on the lane's implementation views), -98.8 ps at sign-off (T21) | L16, T34, T33, T31, T21 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +11.6 ps at SS, +2.9 ps at FF at sign-off (L14, L15 and L16 alike); top within the 10 ps margin after the global route's hold repair (T34), -24.9 ps after the clock tree's; +9.6 ps at global route on the RTL before the ninth change (T33); +10.0 ps at global route and -32.4 ps extracted after detailed routing (T31), -31.8 ps at FF at sign-off (T21) | L16, T34, T33, T31, T21 |
 | clock tree | reported | lane latency 272.8 ps, skew 64.6 ps, port skew 16.9 ps (L14); top, in the clock-tree stage: lanes within 10.3 ps of the top registers' mean at SS and 20.7 ps at FF, cfg_clk -21.6 ps off core_clk at the crossings at SS and +24.6 ps at FF, register-tree leaves 683.1 to 725.5 ps at SS (T34); the first T34 tree stopped at -30.4 and +30.6 ps (FLW-0955) | L14, T34 |
 | throughput | one CU per 800 cycles | 458 cycles per CU (lane sign-off bench), 460 (top bench workload) | L14 |
 | decision loop | 7 cycles at most | 6 cycles from the lane's cost to the next header | RTL, spec 10.1 |
@@ -106,8 +109,8 @@ Closed:
 
 Open:
 
-- The top is not signed off. T34, the current flow on the ninth RTL change, ended its clock-tree stage with setup -26.4 ps (T33: -15.7 ps) and hold -24.9 ps after 495 hold buffers (T33: -27.3 ps after 248); its hold repair started from -83.7 ps on 3,412 endpoints, most of them port registers of the ingest and the AXI slave, and held at -49.8 ps on `u_ingest/mark_cu_q[1]`, one of the ninth change's registers that copy the ports' marks, for over 3,000 iterations, for a reason not yet read. Detailed route, the routed ECO, finish, views and sign-off of the top follow.
-- Two flow changes have not yet run on a top: the output-port buffers of the global-route hook (commit 572d0ce), and the routed ECO's slew step that skips ports (commit 2377b3b), which T33's dry run had stopped with STA-2204.
+- The top is not signed off. T34, the current flow on the ninth RTL change, ended its clock-tree stage with setup -26.4 ps (T33: -15.7 ps) and hold -24.9 ps after 495 hold buffers (T33: -27.3 ps after 248); its hold repair started from -83.7 ps on 3,412 endpoints, most of them port registers of the ingest and the AXI slave, and held at -49.8 ps on `u_ingest/mark_cu_q[1]`, one of the ninth change's registers that copy the ports' marks, for over 3,000 iterations, for a reason not yet read. Its global route has no overflow, but its repair ends at -50.3 ps of setup on 132 endpoints, the worst at the frame fetch skid entries of the ingest (`u_ingest/g_ff_entry[0].entry_q[46]`), against T33's +0.09 ps on the RTL before the ninth change; those paths have not been read, and the detailed route waits for that. The routed ECO, finish, views and sign-off of the top follow.
+- The output-port buffers of the global-route hook (commit 572d0ce) ran on T34 and buffered 41 ports, but no slew count of T34's global route has been read yet. The routed ECO's slew step that skips ports (commit 2377b3b), which T33's dry run had stopped with STA-2204, has not yet run.
 - The top's routed ECO has no working form yet. Routing only the changed nets stopped T31's ECO five times on register SE or SI pins without access point (DRT-1231) on nets that it had not touched. Routing the whole die again on its guides after the repairs (the stage's form since commit 986f110) routed T31 to 0 violations in 1 h 48 min with every clock pin within its limit, but read -205.3 ps of setup against the repairs' estimates. The round's netlist, rebuilt by a dry run and timed with its extracted SPEF, reads the same: the worst paths cross the die into the lanes' read-address copies, the FF ingest entries and the EC port register, and the worst runs through the round's own repair buffers on a tree that goes west over lane 0 and back east along the channel, with a repair net of twice the capacitance that its span needs (runs/top_route.rst, Where T31's full-route round lost its setup). Its routed wires were not kept; the stage now keeps each round's database (commit 2d5de5e).
 - The cfg_clk balance meets the 30 ps at the clock tree (T34: 5.4 ps to spare at SS, after one stop); its routed figure is not yet known, and the BUFx12f steps (0.40 ps from FF to SS for each ps at SS in T34) leave little room if a later tree needs more of them.
 - Global route is optimistic on the top's long data nets, and its estimate misreads some clock nets: T31's worst setup path gained 88 ps on a chain of three long-wire repeaters, and its worst hold path lost 45 ps in its launch clock, whose tree nets read about half of the estimated capacitance (runs/top_route.rst, Drift from T31's global route to its extraction). The top's own layer set-up takes two thirds of the median drift away; the rest is left to the routed ECO.
