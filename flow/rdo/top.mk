@@ -84,7 +84,7 @@ top-cts: top-place
 
 # Global route and its repair, judged before detailed routing
 top-grt: top-cts
-	$(call top_stage,grt,do-5_1_grt,cts,dont_use.txt,flow/rdo/fastroute.tcl flow/rdo/pre_grt.tcl flow/rdo/pre_grt_stage.tcl flow/rdo/port_buffers.tcl,8)
+	$(call top_stage,grt,do-5_1_grt,cts,dont_use.txt,flow/rdo/fastroute.tcl flow/rdo/pre_grt.tcl flow/rdo/pre_grt_stage.tcl flow/rdo/port_buffers.tcl flow/rdo/port_skew.tcl,8)
 
 # Detailed routing. The router's database is kept as 5_2_drt.odb, so that
 # the ECO stage after it can run again without routing again.
