@@ -64,6 +64,7 @@ T31  top    detailed route  -70.0   \-      -32.4   0         0       \-      to
 T32  top    global route    -85.3   -202.1  +9.6    0         \-      \-      top_route.rst
 T33  top    detailed route  -54.7   \-      -20.6   0         0       \-      top_route.rst
 T34  top    global route    -50.3   -5,869  +10.0   0         \-      \-      top_route.rst
+T35  top    global route    -9.1    -252    +10.0   0         \-      \-      top_route.rst
 I1   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 I2   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 ===  =====  ==============  ======  ======  ======  ========  ======  ======  ==============
@@ -133,4 +134,9 @@ flow of the ninth RTL change on L16's views; its first clock tree stopped
 at the cfg_clk balance (FLW-0955); its WNS, TNS and hold are those after
 the repairs of its global route, as the stage's log gives them, the hold
 being the repair's 10 ps margin (runs/top_route.rst, T34).
+T35 is T34's placement and clock tree with input ports buffered at the
+port and later clocks for the ingest's frame fetch entries in the routing
+stage; its figures are the stage's own after its repairs, as for T34 (a
+probe with the SDC read again gave -3.1 ps on one endpoint and met hold)
+(runs/top_route.rst, T35).
 

@@ -23,10 +23,11 @@ set port_count [port_buffers [ord::get_db_block] BUFx4_ASAP7_75t_R $port_thresho
 # by their own setup slack, so the stage's repairs meet the rest. On T34's
 # global-route database (placement estimates) the input buffers alone
 # moved ff_valid from -51.5 to -32.4 ps. One BUFx4 adds 26.4 ps at SS and
-# 14.4 ps at FF on this tree (FLW-1144 in the clock tree stage of T34).
+# 14.4 ps at FF on this tree (FLW-1144 in the clock tree stage of T34;
+# BUFx4_ASAP7_75t_L is the first of the tree's buffer list, its delay buffer).
 set input_count [input_port_buffers [ord::get_db_block] BUFx12f_ASAP7_75t_SL 40 50 grt]
 estimate_parasitics -placement
-set skew_count [port_skew [ord::get_db_block] [lindex [split [string trim $::env(CTS_BUF_LIST)]] 0] 26.4 14.4 10 45.45 3]
+set skew_count [port_skew [ord::get_db_block] BUFx4_ASAP7_75t_L 26.4 14.4 10 45.45 3]
 detailed_placement
 check_placement -verbose
 utl::info FLW 1161 [format "%d output ports over %.0f ps buffered at the port" $port_count $port_threshold]
