@@ -43,6 +43,32 @@ set ::env(RDO_ECO_ROUNDS) 0
 source [file join $eco_here .. scripts eco_route.tcl]
 set ::env(RDO_ECO_ROUNDS) $eco_rounds_asked
 source [file join $eco_here eco_clock.tcl]
+source [file join $eco_here eco_port_skew.tcl]
+
+# The committed SDC is read again on each extraction, as sign-off reads it,
+# so that every port budget counts from the reference register nearest the
+# port registers' mean on the routed tree. The written SDC of the routing
+# stage keeps the register that the clock-tree stage chose: on T35's
+# global-route database it read -9.1 ps on 69 endpoints where the SDC read
+# again read -3.1 ps on one. The SPEF is read again after it, since the
+# SDC's set_load is timed wrongly until then.
+proc eco_top_read_sdc {spef} {
+    set ::clock_tree_built 1
+    catch {array unset ::clock_arrival::chosen}
+    read_sdc $::env(RDO_SDC)
+    set_propagated_clock [all_clocks]
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    foreach clock {core_clk cfg_clk} {
+        set reference "no register"
+        foreach key [array names ::clock_arrival::chosen $clock,*] {
+            set reference [lindex [split $key ,] 1]
+        }
+        utl::info FLW 1167 "$clock port budgets count from $reference"
+    }
+}
+eco_top_read_sdc $eco_spef
 
 # The top's slew report lists output ports too (the design's 320 ps
 # limit), which eco_route.tcl's procedure takes for instance pins: T33's
@@ -126,6 +152,7 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
         # extraction ended.
         if {$round > 1 || ![file exists $spef]} {
             eco_extract $spef
+            eco_top_read_sdc $spef
         }
         lassign [eco_top_figures] setup hold slews caps
         utl::info FLW 990 [format "ECO round %d: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations (extracted)" \
@@ -133,7 +160,11 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
         lassign [eco_clock_violators typical $clock_limit] clock_nets clock_count clock_worst
         utl::info FLW 970 [format "ECO round %d: %d register clock pins over %.1f ps at typical on %d nets, worst %.1f ps (extracted)" \
             $round $clock_count $clock_limit [dict size $clock_nets] $clock_worst]
-        if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $clock_count == 0} {
+        lassign [eco_port_skew_violators $::eco_port_skew_limit $::eco_port_skew_margin] skew_nets skew_figures
+        lassign $skew_figures skew_count skew_late skew_early_ps skew_late_ps
+        utl::info FLW 1170 [format "ECO round %d: %d port registers over %.1f ps before the mean, %d as far after; %.1f to %.1f ps (extracted)" \
+            $round $skew_count [expr {$::eco_port_skew_limit - $::eco_port_skew_margin}] $skew_late $skew_early_ps $skew_late_ps]
+        if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $clock_count == 0 && $skew_count == 0} {
             return
         }
         # Vt swaps keep every wire, so they come before the snapshot.
@@ -141,7 +172,7 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
             lassign [eco_top_figures] setup hold slews caps
             utl::info FLW 981 [format "ECO round %d after the swaps: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations (extracted parasitics, wires unchanged)" \
                 $round [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews $caps]
-            if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $clock_count == 0} {
+            if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $clock_count == 0 && $skew_count == 0} {
                 return
             }
         }
@@ -153,6 +184,12 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
             lassign [eco_top_figures] setup hold slews caps
             utl::info FLW 979 [format "ECO round %d after %d clock buffers: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations" \
                 $round $added [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews $caps]
+        }
+        if {$skew_count > 0} {
+            set added [eco_port_skew_fix $block $skew_nets $::eco_port_skew_cell]
+            lassign [eco_top_figures] setup hold slews caps
+            utl::info FLW 1171 [format "ECO round %d after %d port-register clock buffers: worst setup %.1f ps, worst hold %.1f ps" \
+                $round $added [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
         }
         if {$slews > 0} {
             detailed_placement
@@ -217,9 +254,14 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
         set ::eco_top_routed_rounds $round
     }
     eco_extract $spef
+    eco_top_read_sdc $spef
     lassign [eco_top_figures] setup hold slews caps
     utl::info FLW 990 [format "ECO after %d rounds: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations (extracted)" \
         $rounds [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews $caps]
+    lassign [eco_port_skew_violators $::eco_port_skew_limit $::eco_port_skew_margin] skew_nets skew_figures
+    lassign $skew_figures skew_count skew_late skew_early_ps skew_late_ps
+    utl::info FLW 1170 [format "ECO after %d rounds: %d port registers over %.1f ps before the mean, %d as far after; %.1f to %.1f ps (extracted)" \
+        $rounds $skew_count [expr {$::eco_port_skew_limit - $::eco_port_skew_margin}] $skew_late $skew_early_ps $skew_late_ps]
     lassign [eco_clock_violators typical $clock_limit] clock_nets clock_count clock_worst
     utl::info FLW 970 [format "ECO after %d rounds: %d register clock pins over %.1f ps at typical on %d nets, worst %.1f ps (extracted)" \
         $rounds $clock_count $clock_limit [dict size $clock_nets] $clock_worst]
