@@ -14,9 +14,8 @@ hooks. The lane is hardened once and placed six times.
 
 ![Top after routing](doc/img/rdo_top_route.png)
 
-The picture is the detail-routed top of run T31 (in runs/), the router's
-database before the routed ECO, drawn from its DEF (no later top has been
-drawn; T34, the current flow's top, has not yet been routed), 601.6 x 300.8 um, with
+The picture is the detail-routed top of run T35 (in runs/), the router's
+database before the routed ECO, drawn from its DEF, 601.6 x 300.8 um, with
 the six lane abstracts in two rows, the top's own cells in the north band
 and the channels between the lanes. doc/img/rdo_lane_route.png shows the
 signed-off lane L14 after detailed routing and its routed ECO (L15 and L16,
@@ -49,13 +48,19 @@ The block is **not signed off**: the lane is, the top is not.
   (+9.6 ps) at global route with no overflow, and was detail-routed to 0
   violations in 1 h 22 min; its router database reads -54.7 ps of setup
   and -20.6 ps of hold extracted (runs/top_route.rst, T33 routed). The
-  current flow, T34 (the ninth RTL change, on L16's views, commit
-  de42347), has a clock tree with cfg_clk within 30 ps of core_clk at the
-  crossings (-21.6 ps at SS, +24.6 ps at FF), setup -26.4 ps and hold
-  -24.9 ps after the tree's repairs, and a global route with no overflow
-  that ends its repairs at -50.3 ps of setup (132 endpoints, the frame
-  fetch entries of the ingest) with hold within its 10 ps margin
-  (runs/top_route.rst, T34).
+  current flow, T35 (the ninth RTL change, on L16's views, commit
+  b8c8ea0), builds on T34's placement and clock tree (commit de42347):
+  its global route, with the inputs whose loads stand far from their ports
+  buffered at the port and the frame fetch entries' clock gates delayed,
+  has no overflow and reads -3.1 ps of setup on one endpoint with the SDC
+  read as sign-off reads it (T34: -55.0 ps on 132); it was detail-routed
+  to 0 violations in 1 h 13 min, and its router database reads -36.6 ps
+  of setup and -23.0 ps of hold extracted. One round of the routed ECO
+  repaired both to their margins and routed the whole die again to 0
+  violations, and then read -36.3 ps and -11.7 ps: the full route undoes
+  the repairs (runs/top_route.rst, T35 and T35 routed). The top's sign-off
+  readout of this session is that of the router database without the
+  ECO's round (see Open).
 
 The figures below come from the runs named in the last column, whose
 records are in runs/. The function figures were measured by CI at commit
