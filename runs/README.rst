@@ -65,6 +65,7 @@ T32  top    global route    -85.3   -202.1  +9.6    0         \-      \-      to
 T33  top    detailed route  -54.7   \-      -20.6   0         0       \-      top_route.rst
 T34  top    global route    -50.3   -5,869  +10.0   0         \-      \-      top_route.rst
 T35  top    global route    -9.1    -252    +10.0   0         \-      \-      top_route.rst
+T35  top    sign-off        -36.6   \-      -23.0   0         0       6,495   top_route.rst
 I1   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 I2   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 ===  =====  ==============  ======  ======  ======  ========  ======  ======  ==============
@@ -139,4 +140,8 @@ port and later clocks for the ingest's frame fetch entries in the routing
 stage; its figures are the stage's own after its repairs, as for T34 (a
 probe with the SDC read again gave -3.1 ps on one endpoint and met hold)
 (runs/top_route.rst, T35).
+Its second row is the sign-off readout of its router database with no
+ECO round (SIGNOFF FAIL; drc, lvs and routing passed, so the DRC count is
+sign-off's and the area its cell area in um2) (runs/top_route.rst, T35
+sign-off readout).
 

@@ -58,9 +58,12 @@ The block is **not signed off**: the lane is, the top is not.
   of setup and -23.0 ps of hold extracted. One round of the routed ECO
   repaired both to their margins and routed the whole die again to 0
   violations, and then read -36.3 ps and -11.7 ps: the full route undoes
-  the repairs (runs/top_route.rst, T35 and T35 routed). The top's sign-off
-  readout of this session is that of the router database without the
-  ECO's round (see Open).
+  the repairs (runs/top_route.rst, T35 and T35 routed). A whole
+  `signoff run signoff/rdo.toml -j 8` at commit b210488 read T35's router
+  database with no ECO round (the round's database was not kept) and gave
+  SIGNOFF FAIL: drc, lvs, routing, ir, power, equiv, gatesim, structure
+  and crossings pass; slack, clocks and electrical are open; record failed
+  on T21's recorded figures (runs/top_route.rst, T35 sign-off readout).
 
 The figures below come from the runs named in the last column, whose
 records are in runs/. The function figures were measured by CI at commit
@@ -69,14 +72,14 @@ were run again on the RTL of commit a73fa52, the ninth change after the
 freeze, and again at 7de0bba with the bench's framing cases in ordinary
 traffic (runs/function.rst, Framing checks at the transfer and CU_COUNT at
 the ports). The layout figures of the top from T21 to T33 come from the
-RTL before that change, T34's from the RTL after it. CI passed at commit
+RTL before that change, T34's and T35's from the RTL after it. CI passed at commit
 5a4bda0.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +12.9 ps at sign-off; +46.1 ps placed, +35.9 ps after the clock tree, +22.5 ps at global route (L14, L15 and L16 alike); top -50.3 ps at global route and -26.4 ps after the clock tree's repair (T34), +0.09 ps (TNS 0) at global route on the RTL before the ninth change (T33); -0.23 ps at global route and -70.0 ps extracted after detailed routing (T31, on the lane's implementation views), -98.8 ps at sign-off (T21) | L16, T34, T33, T31, T21 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +11.6 ps at SS, +2.9 ps at FF at sign-off (L14, L15 and L16 alike); top within the 10 ps margin after the global route's hold repair (T34), -24.9 ps after the clock tree's; +9.6 ps at global route on the RTL before the ninth change (T33); +10.0 ps at global route and -32.4 ps extracted after detailed routing (T31), -31.8 ps at FF at sign-off (T21) | L16, T34, T33, T31, T21 |
-| clock tree | reported | lane latency 272.8 ps, skew 64.6 ps, port skew 16.9 ps (L14); top, in the clock-tree stage: lanes within 10.3 ps of the top registers' mean at SS and 20.7 ps at FF, cfg_clk -21.6 ps off core_clk at the crossings at SS and +24.6 ps at FF, register-tree leaves 683.1 to 725.5 ps at SS (T34); the first T34 tree stopped at -30.4 and +30.6 ps (FLW-0955) | L14, T34 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +12.9 ps at sign-off; +46.1 ps placed, +35.9 ps after the clock tree, +22.5 ps at global route (L14, L15 and L16 alike); top -36.6 ps at sign-off on the router database with no ECO round, -36.3 ps extracted after one ECO round with a full route, -9.1 ps at global route (-3.1 ps with the SDC read again) (T35); -50.3 ps at global route and -26.4 ps after the clock tree's repair (T34), +0.09 ps (TNS 0) at global route on the RTL before the ninth change (T33); -0.23 ps at global route and -70.0 ps extracted after detailed routing (T31, on the lane's implementation views), -98.8 ps at sign-off (T21) | L16, T35, T34, T33, T31, T21 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +11.6 ps at SS, +2.9 ps at FF at sign-off (L14, L15 and L16 alike); top -23.0 ps at FF and -7.3 ps at SS at sign-off on the router database with no ECO round, -11.7 ps extracted after one ECO round (T35); within the 10 ps margin after the global route's hold repair (T34), -24.9 ps after the clock tree's; +9.6 ps at global route on the RTL before the ninth change (T33); +10.0 ps at global route and -32.4 ps extracted after detailed routing (T31), -31.8 ps at FF at sign-off (T21) | L16, T35, T34, T33, T31, T21 |
+| clock tree | reported | lane latency 272.8 ps, skew 64.6 ps, port skew 16.9 ps (L14); top at sign-off on the router database with no ECO round: latency 657.1 ps, skew 97.3 ps, port skew 53.0 ps (FF; 47.5 ps at SS), 37 clock pins over 60 ps at TT (T35); top, in the clock-tree stage: lanes within 10.3 ps of the top registers' mean at SS and 20.7 ps at FF, cfg_clk -21.6 ps off core_clk at the crossings at SS and +24.6 ps at FF, register-tree leaves 683.1 to 725.5 ps at SS (T34); the first T34 tree stopped at -30.4 and +30.6 ps (FLW-0955) | L14, T35, T34 |
 | throughput | one CU per 800 cycles | 458 cycles per CU (lane sign-off bench), 460 (top bench workload) | L14 |
 | decision loop | 7 cycles at most | 6 cycles from the lane's cost to the next header | RTL, spec 10.1 |
 | port budgets | MC 360, FF 450, EC 410, LF 360, AXI 910 ps | in the SDC of each mode; the lane's sign-off passes its port checks (L14) | L14 |
@@ -88,9 +91,9 @@ RTL before that change, T34's from the RTL after it. CI passed at commit
 | layer RC against OpenRCX | within 5% per layer | lane: every layer M2 to M6 within 2.4% on L14's final database; top: the lane's set-up read 19.3% off on T31's router database (M6), so the top has its own set-up from those segment sums (T31, T32) | L14, T31 |
 | pre-route against extracted slack | 35 ps on 90% of 1,000 endpoints | 92.4% on L14's final database (88.1% on its router database before the ECO) | L14 |
 | stage margins | drift within each margin | within every margin, largest -7.0 ps under it at the clock tree (L14) | L14 |
-| routing and DRC | no violation | lane 0 router and 0 DRC violations (L14, L15); top 0 router violations (T31, and T31's ECO with a full route), no global-route overflow (T33), drc passes on 379 of 1,891 windows (T21) | L15, T31, T33, T21 |
+| routing and DRC | no violation | lane 0 router and 0 DRC violations (L14, L15); top 0 router violations in 1 h 13 min, drc and lvs pass at sign-off (T35), 0 router violations (T31, and T31's ECO with a full route) | L15, T35, T31 |
 | size | about 209,000 cells, 32 SRAMs | 428,724 cells, 24 SRAMs (six lanes) | L1 |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 27 checks (L14, L15 and L16 from empty builds); top SIGNOFF FAIL, open: slack, clocks, electrical, gatesim, structure, crossings, levels (T21) | L16, T21 |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 27 checks (L14, L15 and L16 from empty builds); top SIGNOFF FAIL on T35's router database with no ECO round: open slack, clocks, electrical; record failed on T21's recorded figures; gatesim, structure, crossings and levels failed only on their pending rows, now removed (T35) | L16, T35 |
 
 ## Closed and open
 
@@ -110,18 +113,20 @@ Closed:
 - the top's global route on L14's final views meets setup and hold without overflow (T30: 0.0 ps, TNS 0, hold +8.8 ps, read again; runs/top_route.rst, T30), and its detailed route converges to 0 violations in 3 h 17 min at 8 threads (T30 routed);
 - every top stage from synthesis on reads the lane's hand-off views, and the top has a layer set-up of its own (commit bbccfe4): on T31's global route the implementation views of the lane had hidden 24.9 ps of hold, and the top's own C brought the median gap between extracted and estimated setup slack of the 300 worst endpoints from -20.3 to -6.3 ps (runs/top_route.rst, Drift from T31's global route to its extraction); the design carries the library's 320 ps transition limit, so that repair sees lane pins and ports;
 - T33, on the RTL before the ninth change, met setup (+0.09 ps) and hold (+9.6 ps) at global route with no overflow and cfg_clk within 30 ps of core_clk at the crossings (runs/top_route.rst, T33);
+- T35, on the ninth change: the routing stage buffers at the port each input whose loads stand far from it on a path with little setup slack, and delays the clock gates of port registers that miss setup from the ports within the clocks check's window (commit e8c41d5); its global route has no overflow and reads -3.1 ps of setup on one endpoint and met hold with the SDC read again, and it was detail-routed to 0 violations in 1 h 13 min; on its router database sign-off passes drc, lvs, routing, ir, power, equiv, gatesim, structure, crossings, placement, grid, parasitics, constrained, exceptions and sdc (runs/top_route.rst, T35, T35 routed and T35 sign-off readout);
+- the routed ECO reads the committed SDC again on each extraction, as sign-off reads it, and delays port registers that stand early of the mean (commit b8c8ea0); its slew step, which now leaves ports to the port buffers, ran through both of T35's rounds without a stop;
 - CI passed at commits cb875d1, 16feaa0, eab0d44 and 5a4bda0 (the ninth RTL change with its constraints and flow), run in a fresh clone with an empty HOME (4 passed, 0 failed, 19 to 22 minutes each): function checks of both levels, the lane flow through placement and the early sign-off of both levels. Later commits change the top's bench (whose function checks passed at 7de0bba), the top's clock-tree hook, which CI does not run, the records and this README; the early sign-off of T34's placement passed its five checks (lock, placement, constrained, exceptions, sdc);
 
 Open:
 
-- The top is not signed off. T34, the current flow on the ninth RTL change, ended its clock-tree stage with setup -26.4 ps (T33: -15.7 ps) and hold -24.9 ps after 495 hold buffers (T33: -27.3 ps after 248); its hold repair started from -83.7 ps on 3,412 endpoints, most of them port registers of the ingest and the AXI slave, and held at -49.8 ps on `u_ingest/mark_cu_q[1]`, one of the ninth change's registers that copy the ports' marks, for over 3,000 iterations, for a reason not yet read. Its global route has no overflow, but its repair ends at -50.3 ps of setup on 132 endpoints, the worst at the frame fetch skid entries of the ingest (`u_ingest/g_ff_entry[0].entry_q[46]`), against T33's +0.09 ps on the RTL before the ninth change; those paths have not been read, and the detailed route waits for that. The routed ECO, finish, views and sign-off of the top follow.
-- The output-port buffers of the global-route hook (commit 572d0ce) ran on T34 and buffered 41 ports, but no slew count of T34's global route has been read yet. The routed ECO's slew step that skips ports (commit 2377b3b), which T33's dry run had stopped with STA-2204, has not yet run.
-- The top's routed ECO has no working form yet. Routing only the changed nets stopped T31's ECO five times on register SE or SI pins without access point (DRT-1231) on nets that it had not touched. Routing the whole die again on its guides after the repairs (the stage's form since commit 986f110) routed T31 to 0 violations in 1 h 48 min with every clock pin within its limit, but read -205.3 ps of setup against the repairs' estimates. The round's netlist, rebuilt by a dry run and timed with its extracted SPEF, reads the same: the worst paths cross the die into the lanes' read-address copies, the FF ingest entries and the EC port register, and the worst runs through the round's own repair buffers on a tree that goes west over lane 0 and back east along the channel, with a repair net of twice the capacitance that its span needs (runs/top_route.rst, Where T31's full-route round lost its setup). Its routed wires were not kept; the stage now keeps each round's database (commit 2d5de5e).
-- The cfg_clk balance meets the 30 ps at the clock tree (T34: 5.4 ps to spare at SS, after one stop); its routed figure is not yet known, and the BUFx12f steps (0.40 ps from FF to SS for each ps at SS in T34) leave little room if a later tree needs more of them.
-- Global route is optimistic on the top's long data nets, and its estimate misreads some clock nets: T31's worst setup path gained 88 ps on a chain of three long-wire repeaters, and its worst hold path lost 45 ps in its launch clock, whose tree nets read about half of the estimated capacitance (runs/top_route.rst, Drift from T31's global route to its extraction). The top's own layer set-up takes two thirds of the median drift away; the rest is left to the routed ECO.
-- Repair leaves 38 ports over the 320 ps transition limit on T33's global route (29 `s_axil_rdata`, 9 `scan_out`). Their port buffers sit far from the ports (`scan_out_buffer_14` 394 um from `scan_out[14]`, `output511` 197 um from `s_axil_rdata[0]`), and repair_design run again on that global route in a probe repaired 2 of the 40 nets; why it leaves the rest has not been found, and placing the port buffers at their ports is the change that this points to.
-- The top's routed ECO holds register clock pins to 55 ps at TT (sign-off's limit is 60 ps), by splitting leaf nets behind new buffers; whether the split leaves meet the limit once routed is not yet known.
-- T21's sign-off items (runs/top_route.rst, T21 sign-off) stay open until the top is signed off again. On T30's global-route netlist (a `signoff run --only` on a copy of the configuration, no sign-off) the gate-level bench passed 22 of 22 items and crossings 4 of 4, and structure found 22 unread AXI inputs that the specification leaves unread (address bits [1:0], protection types, write strobes, write data [31:24]), now listed. Flat timing and the scan shift of a final top (on T27's global-route netlist all 15 chains shift) wait for the routed top.
+- The top is not signed off. Its sign-off readout on T35's router database with no ECO round (commit b210488) leaves slack, clocks and electrical open: func setup -36.6 ps at SS on 41 endpoints (the ingest's join, `out_header_q` to `mc_ready_q`, `ff_read_q` and `beat_q`, and the stream's read-address copies), hold -23.0 ps at FF on 166 endpoints and -7.3 ps at SS on 6, 64 pins over the 320 ps slew limit (lane 5's stage registers), 37 register clock pins over 60 ps at TT, and port registers up to 47.5 ps (SS) and 53.0 ps (FF) after the mean against 45.45 ps (runs/top_route.rst, T35 sign-off readout).
+- The shift mode misses setup by 1.527 ns at SS (173 ps at TT) from `scan_en` to lane 4's `scan_en` pin, with a 5 ns input budget in a 10 ns shift period; the lane's slow view carries the setup arc of its internal `scan_en` tree (2.96 ns), and why the path needs 1.5 ns more than the period gives has not been read.
+- The top's routed ECO does not converge. Its round repairs setup and hold to their 10 ps margins on extracted parasitics for the untouched nets, and then routes the whole die again on its guides (the stage's form since commit 986f110, because routing only the changed nets stopped T31's ECO five times with DRT-1231); T35's round routed to 0 violations in about 1 h 18 min, met the clock-pin limit (53.3 ps worst) and moved hold from -23.0 to -11.7 ps, but read -36.3 ps of setup against -36.6 ps before it, as T31's full-route round had read -205.3 ps (runs/top_route.rst, T35 routed, and Where T31's full-route round lost its setup). The second round was stopped. The stage's bookkeeping removes its outputs when the stage starts again, and the first round's database, named like them, went with them, so the sign-off readout is of the router database without the round.
+- The ECO's port-register step delays only early registers; the late ones (the ingest's motion compensation entries at SS, `u_stream/ec_valid_q` at FF) are named but not moved, and the step counts 45.45 ps for cfg_clk too, whose period is twice core_clk's.
+- The routing stage's new steps (commit e8c41d5) fixed the input-port paths at global route (`ff_valid` into the frame fetch entries from -55.0 ps to met), but the entries' gates were delayed by BUFx4 steps of 26.4 ps against a clocks-check window of 45.45 ps, so entry 1 got one buffer only.
+- The cfg_clk balance meets the 30 ps at the clock tree (T34: 5.4 ps to spare at SS, after one stop), and crossings passes on the routed T35; the BUFx12f steps (0.40 ps from FF to SS for each ps at SS in T34) leave little room if a later tree needs more of them.
+- Global route is optimistic on the top's long data nets, and its estimate misreads some clock nets: from T35's global route (-3.1 ps with the SDC read again) to its router database (-36.6 ps) setup lost 34 ps, and hold went from met to -23.0 ps (runs/top_route.rst, T35 routed; Drift from T31's global route to its extraction). The top's own layer set-up takes two thirds of the median drift away; the rest is left to the routed ECO.
+- record fails on the top: its recorded figures are T21's, and the T35 readout was not recorded, since its layout is not the one to hand off.
 - On a free machine the lane takes 3 h 20 min from synthesis to its hand-off views (L15; L16 took 3 h 43 min beside other work). The top now starts from those views and takes about 1 h 20 min to its global route (T33) and 1 h 50 min for a detailed route of the whole die; its routed ECO, final report, views and sign-off follow, so `make signoff` from an empty build/ takes more than one session and has not been run to its end.
 - The top bench cannot read STATUS sooner than 7 to 8 `core_clk` cycles after a beat transfers, so a framing flag recorded at cycle 5 to 7 would pass where the datasheet allows four; the CU-number flag can come exactly four cycles after the transfer, with no margin; VOID_COUNT is read 1,000 cycles after the error, not at its 500-cycle limit; and the bench's first ordinary-traffic case takes the CU as not started because of a lane latency that it does not observe (runs/function.rst).
 - The lane flow has no fanout cap, so nets of 100 loads and more reach routing and need the routed ECO's split.
