@@ -73,7 +73,7 @@ freeze, and again at 7de0bba with the bench's framing cases in ordinary
 traffic (runs/function.rst, Framing checks at the transfer and CU_COUNT at
 the ports). The layout figures of the top from T21 to T33 come from the
 RTL before that change, T34's and T35's from the RTL after it. CI passed at commit
-5a4bda0.
+b210488.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -115,7 +115,7 @@ Closed:
 - T33, on the RTL before the ninth change, met setup (+0.09 ps) and hold (+9.6 ps) at global route with no overflow and cfg_clk within 30 ps of core_clk at the crossings (runs/top_route.rst, T33);
 - T35, on the ninth change: the routing stage buffers at the port each input whose loads stand far from it on a path with little setup slack, and delays the clock gates of port registers that miss setup from the ports within the clocks check's window (commit e8c41d5); its global route has no overflow and reads -3.1 ps of setup on one endpoint and met hold with the SDC read again, and it was detail-routed to 0 violations in 1 h 13 min; on its router database sign-off passes drc, lvs, routing, ir, power, equiv, gatesim, structure, crossings, placement, grid, parasitics, constrained, exceptions and sdc (runs/top_route.rst, T35, T35 routed and T35 sign-off readout);
 - the routed ECO reads the committed SDC again on each extraction, as sign-off reads it, and delays port registers that stand early of the mean (commit b8c8ea0); its slew step, which now leaves ports to the port buffers, ran through both of T35's rounds without a stop;
-- CI passed at commits cb875d1, 16feaa0, eab0d44 and 5a4bda0 (the ninth RTL change with its constraints and flow), run in a fresh clone with an empty HOME (4 passed, 0 failed, 19 to 22 minutes each): function checks of both levels, the lane flow through placement and the early sign-off of both levels. Later commits change the top's bench (whose function checks passed at 7de0bba), the top's clock-tree hook, which CI does not run, the records and this README; the early sign-off of T34's placement passed its five checks (lock, placement, constrained, exceptions, sdc);
+- CI passed at commits cb875d1, 16feaa0, eab0d44, 5a4bda0 (the ninth RTL change with its constraints and flow) and b210488 (T35's routing-stage and ECO hooks), run in a fresh clone with an empty HOME (4 passed, 0 failed, 19 to 22 minutes each): function checks of both levels, the lane flow through placement and the early sign-off of both levels. Later commits change only the run records, the pending rows and this README; the early sign-off of T34's placement passed its five checks (lock, placement, constrained, exceptions, sdc);
 
 Open:
 
