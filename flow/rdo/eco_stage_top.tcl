@@ -14,7 +14,8 @@
 #
 # The session loads the typical corner beside the slow and the fast one
 # (CORNERS on the make line), since the clock-pin slew limit is judged at
-# typical. Reads the router's database (5_2_drt.odb, or RDO_ECO_IN) and
+# typical. Reads the router's database (5_2_drt.odb, or RDO_ECO_IN: a name
+# in the results folder, or the absolute path of a kept round) and
 # writes 5_2_route.odb, which the fill step reads, and the mark
 # 5_2_eco.ok when it ends. RDO_ECO_DRY=1 stops after the first round's
 # repairs and placement, before any routing, and writes nothing.
@@ -22,6 +23,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_here [file dirname [file normalize [info script]]]
 set eco_in [expr {[info exists ::env(RDO_ECO_IN)] ? $::env(RDO_ECO_IN) : "5_2_drt.odb"}]
+# A round's database is kept outside the results folder (see below); named
+# by an absolute path, it is copied in under a name of no stage's outputs.
+if {[file pathtype $eco_in] eq "absolute"} {
+    file copy -force $eco_in $::env(RESULTS_DIR)/eco_resume.odb
+    set eco_in eco_resume.odb
+}
 file delete -force $::env(RESULTS_DIR)/5_2_eco.ok
 # The full route lists no pins for another run (see eco_top_clear_signal_wires).
 unset -nocomplain ::env(RDO_ECO_PIN_FILE) ::env(RDO_ECO_RETRY)
@@ -250,7 +257,13 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
         # Each round's routed database is kept for probes: T31's full-route
         # round read 135 ps below its repairs' estimates, and with no
         # database left the cause could not be read.
-        write_db $::env(RESULTS_DIR)/5_2_eco_r${round}.odb
+        # They are written outside the results folder, since the stage's
+        # bookkeeping (flow/scripts/stage.py) removes the stage's outputs
+        # when the stage starts again: T35's first-round database, written
+        # there as 5_2_eco_r1.odb, was removed so when the stage was run
+        # again to resume from it.
+        file mkdir $::env(WORK_HOME)/eco_rounds
+        write_db $::env(WORK_HOME)/eco_rounds/5_2_eco_r${round}.odb
         set ::eco_top_routed_rounds $round
     }
     eco_extract $spef
