@@ -121,7 +121,7 @@ Open:
 
 - The top is not signed off. Its sign-off readout on T35's router database with no ECO round (commit b210488) leaves slack, clocks and electrical open: func setup -36.6 ps at SS on 41 endpoints (the ingest's join, `out_header_q` to `mc_ready_q`, `ff_read_q` and `beat_q`, and the stream's read-address copies), hold -23.0 ps at FF on 166 endpoints and -7.3 ps at SS on 6, 64 pins over the 320 ps slew limit (lane 5's stage registers), 37 register clock pins over 60 ps at TT, and port registers up to 47.5 ps (SS) and 53.0 ps (FF) after the mean against 45.45 ps (runs/top_route.rst, T35 sign-off readout).
 - The shift mode misses setup by 1.527 ns at SS (173 ps at TT) from `scan_en` to lane 4's `scan_en` pin, with a 5 ns input budget in a 10 ns shift period: the top distributes `scan_en` through a serial chain of about 40 repair buffers (4.3 ns), and the lane's view asks 1.90 ns of setup. The flow's functional SDC drops `scan_en`'s setup, so no repair saw the net's delay; the top's flow needs to time it, or build it as a tree (runs/top_route.rst, T35 sign-off readout).
-- The top's routed ECO does not converge. Its round repairs setup and hold to their 10 ps margins on extracted parasitics for the untouched nets, and then routes the whole die again on its guides (the stage's form since commit 986f110, because routing only the changed nets stopped T31's ECO five times with DRT-1231); T35's round routed to 0 violations in about 1 h 18 min, met the clock-pin limit (53.3 ps worst) and moved hold from -23.0 to -11.7 ps, but read -36.3 ps of setup against -36.6 ps before it, as T31's full-route round had read -205.3 ps (runs/top_route.rst, T35 routed, and Where T31's full-route round lost its setup). The second round was stopped. The stage's bookkeeping removes its outputs when the stage starts again, and the first round's database, named like them, went with them, so the sign-off readout is of the router database without the round.
+- The top's routed ECO does not converge. Its round repairs setup and hold to their 10 ps margins on extracted parasitics for the untouched nets, and then routes the whole die again on its guides (the stage's form since commit 986f110, because routing only the changed nets stopped T31's ECO five times with DRT-1231); T35's round routed to 0 violations in about 1 h 18 min, met the clock-pin limit (53.3 ps worst) and moved hold from -23.0 to -11.7 ps, but read -36.3 ps of setup against -36.6 ps before it, as T31's full-route round had read -205.3 ps (runs/top_route.rst, T35 routed, and Where T31's full-route round lost its setup). The second round was stopped. The stage's bookkeeping removes its outputs when the stage starts again, and the first round's database, named like them, went with them, so the sign-off readout is of the router database without the round. Each round's database is now written to the work folder's eco_rounds, outside the stage's outputs, and `RDO_ECO_IN` can name it to resume (commit f28a9f4, not yet run); the number of rounds is set on make's command line (`make top-eco RDO_ECO_ROUNDS=1`), since flow/rdo/config.mk overrides the shell's value.
 - The ECO's port-register step delays only early registers; the late ones (the ingest's motion compensation entries at SS, `u_stream/ec_valid_q` at FF) are named but not moved, and the step counts 45.45 ps for cfg_clk too, whose period is twice core_clk's.
 - The routing stage's new steps (commit e8c41d5) fixed the input-port paths at global route (`ff_valid` into the frame fetch entries from -55.0 ps to met), but the entries' gates were delayed by BUFx4 steps of 26.4 ps against a clocks-check window of 45.45 ps, so entry 1 got one buffer only.
 - The cfg_clk balance meets the 30 ps at the clock tree (T34: 5.4 ps to spare at SS, after one stop), and crossings passes on the routed T35; the BUFx12f steps (0.40 ps from FF to SS for each ps at SS in T34) leave little room if a later tree needs more of them.
