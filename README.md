@@ -35,10 +35,10 @@ The block is **not signed off**: the lane is, the top is not.
   to L14's and L15's) (runs/lane_route.rst, L16). `make checks-lane`
   passed on the same database. The top's hand-off views of the lane are
   written from it.
-- Top: the last whole sign-off run of the top is T21's (commit 32344ab,
-  on the views of the earlier lane L13), which gave SIGNOFF FAIL with
-  setup 98.8 ps and hold 31.8 ps short (runs/top_route.rst, T21 sign-off).
-  T31 (commit e7d7735, built on implementation views of L15's global-route
+- Top: the last whole sign-off run of the top is T35's readout below;
+  the one before it was T21's (commit 32344ab, on the views of the
+  earlier lane L13), which gave SIGNOFF FAIL with setup 98.8 ps and hold
+  31.8 ps short (runs/top_route.rst, T21 sign-off). T31 (commit e7d7735, built on implementation views of L15's global-route
   database) read -70.0 ps of setup and -32.4 ps of hold extracted after
   detailed routing; its routed ECO stopped on pins without access point
   when it routed the changed nets alone, and read -205.3 ps of setup when
