@@ -157,6 +157,17 @@ proc eco_clock_clusters {block loads size} {
     return $clusters
 }
 
+# Whether a clock load is part of the tree (a buffer, an inverter, a clock
+# gate or a hardened block) rather than a register
+proc eco_clock_tree_load {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        error "no instance pin [get_full_name $pin] in the database"
+    }
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$master isBlock] || [regexp {^(BUF|INV|ICG|CKINV)} [$master getName]]}]
+}
+
 # Splits each net of the violators (a dict from eco_clock_violators) into
 # clusters behind buffers of their own, placed at the clusters' centroids
 # and not yet legalized. Returns the number of buffers added.
@@ -170,6 +181,22 @@ proc eco_clock_split {block by_net size cell} {
             error "clock net $net_name has [llength $drivers] drivers"
         }
         set loads [get_pins -of_objects $net -filter "direction==input"]
+        # On a net that also drives the tree (clock buffers, clock gates,
+        # a lane's clock pin), only the registers' pins are split off: a
+        # buffer ahead of a branch would move the latency of all its
+        # registers. T35's ECO had moved two port registers onto such a net
+        # (196.5 ps at typical at sign-off).
+        set registers {}
+        foreach load $loads {
+            if {![eco_clock_tree_load $load]} {
+                lappend registers $load
+            }
+        }
+        if {[llength $registers] < [llength $loads]} {
+            utl::info FLW 1191 [format "ECO clock slew: %s drives %d tree loads; its %d register pins alone are split" \
+                $net_name [expr {[llength $loads] - [llength $registers]}] [llength $registers]]
+            set loads $registers
+        }
         set clusters [eco_clock_clusters $block $loads $size]
         foreach cluster $clusters {
             lassign $cluster group x y

@@ -14,13 +14,17 @@
 # net, at their centroid. Registers as far after the mean have their clock
 # pin (or the clock pin of the clock gate ahead of them) moved from the
 # output of the nearest buffer on their clock path to its input, which
-# takes that buffer's delay out of their latency (eco_port_skew_late_fix).
+# takes that buffer's delay out of their latency, or, where that input is
+# a trunk net, to a strong buffer of their own on it
+# (eco_port_skew_late_fix).
 # The round's timing repair then reads the new latencies.
 
 set eco_port_skew_fraction 0.05
 set eco_port_skew_floor 30.0
 set eco_port_skew_margin 5.0
 set eco_port_skew_cell BUFx4_ASAP7_75t_L
+set eco_port_skew_late_cell BUFx12f_ASAP7_75t_L
+set eco_port_skew_late_count 0
 
 # The limit of a clock, in ps
 proc eco_port_skew_limit {clock_name} {
@@ -169,13 +173,48 @@ proc eco_port_skew_late_fix {block late} {
         }
     }
     set moved 0
+    set cell [[ord::get_db] findMaster $::eco_port_skew_late_cell]
+    if {$cell eq "NULL"} {
+        error "no master $::eco_port_skew_late_cell"
+    }
     dict for {buffer_name pins} $moves {
         set inst [$block findInst $buffer_name]
         set input [[$inst findITerm A] getNet]
         set output [[$inst findITerm Y] getNet]
+        # The input net of a leaf buffer is a trunk net when it drives
+        # other clock buffers or gates: there the pins get a strong buffer
+        # of their own, which drives only them (on T35 two pins moved onto
+        # such a net read 196.5 ps of clock slew at typical).
+        set trunk 0
+        foreach other [$input getITerms] {
+            if {[$other isOutputSignal] || [$other getInst] eq $inst} continue
+            set other_master [[$other getInst] getMaster]
+            if {[$other_master isBlock] || [regexp {^(BUF|INV|ICG|CKINV)} [$other_master getName]]} {
+                set trunk 1
+            }
+        }
+        set target $input
+        if {$trunk} {
+            set xs 0.0
+            set ys 0.0
+            dict for {label iterm} $pins {
+                lassign [$iterm getAvgXY] ok x y
+                set xs [expr {$xs + $x / double([dict size $pins])}]
+                set ys [expr {$ys + $y / double([dict size $pins])}]
+            }
+            set name eco_port_late_$::eco_port_skew_late_count
+            incr ::eco_port_skew_late_count
+            set own [odb::dbInst_create $block $cell $name]
+            set target [odb::dbNet_create $block ${name}_net]
+            $own setLocation [expr {round($xs)}] [expr {round($ys)}]
+            $own setPlacementStatus PLACED
+            [$own findITerm A] connect $input
+            [$own findITerm Y] connect $target
+            utl::info FLW 1192 "$buffer_name drives from a trunk net: its late pins get $name ([$cell getName]) of their own"
+        }
         dict for {label iterm} $pins {
             $iterm disconnect
-            $iterm connect $input
+            $iterm connect $target
             incr moved
         }
         set loads 0

@@ -203,6 +203,97 @@ proc eco_top_clear_signal_wires {block} {
 # at the port (port_buffers.tcl), as in the routing stage.
 source [file join $eco_here port_buffers.tcl]
 
+# Slew drivers: a buffer that drives a net with load pins over the slew
+# limit becomes a BUFx12f. On T35's final database the worst three slew
+# pins were each behind a BUFx2 in the channel between the lane rows
+# whose net the router took around a lane to the north band: 66.6 fF of
+# wire in the extraction, where the placement estimate reads 19.9 fF, so
+# that no repair on estimates sees the miss. The larger footprint is
+# legalized with the round's other changed cells.
+set eco_top_slew_cell BUFx12f_ASAP7_75t_L
+proc eco_top_upsize_slew {block} {
+    set master [[ord::get_db] findMaster $::eco_top_slew_cell]
+    if {$master eq "NULL"} {
+        error "no master $::eco_top_slew_cell"
+    }
+    set count 0
+    dict for {net_name pins} [eco_slew_violators] {
+        set net [get_nets $net_name]
+        set drivers [get_pins -of_objects $net -filter "direction==output"]
+        if {[llength $drivers] != 1} continue
+        set inst [sta::sta_to_db_inst [[lindex $drivers 0] instance]]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        set old [[$inst getMaster] getName]
+        if {![regexp {^BUFx(\d+)} $old -> drive] || $drive >= 12} continue
+        $inst swapMaster $master
+        incr count
+        utl::info FLW 1193 "ECO slew: driver [$inst getName] of $net_name from $old to $::eco_top_slew_cell"
+    }
+    return $count
+}
+
+# Useful skew for the failing setup endpoints whose own paths have room:
+# a register whose data pin fails setup, while every path that it launches
+# has at least eco_top_skew_room ps of setup slack, gets a buffer on its
+# clock pin (eco_top_skew_cell, about 20 ps at the slow corner). On T35's
+# final database ec_ready reached u_stream/ec_nonempty_q -10.3 ps late,
+# with that register clocked 96 ps before the port budget's reference
+# register. The round's hold repair then reads the new latency.
+set eco_top_skew_room 60.0
+set eco_top_skew_floor -40.0
+set eco_top_skew_cell BUFx4_ASAP7_75t_L
+proc eco_top_path_slack_ps {path} {
+    set slack [get_property $path slack]
+    # The property is in the user's time unit (ps here); guard against
+    # seconds.
+    if {abs($slack) < 1e-6 && $slack != 0} {
+        set slack [expr {$slack * 1e12}]
+    }
+    return $slack
+}
+proc eco_top_useful_skew {block} {
+    set done [dict create]
+    set added 0
+    set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0]
+    foreach path $paths {
+        set slack [eco_top_path_slack_ps $path]
+        set end [get_property $path endpoint]
+        set sta_inst [$end instance]
+        if {$sta_inst eq "NULL" || $sta_inst eq ""} continue
+        set inst [sta::sta_to_db_inst $sta_inst]
+        if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock]} continue
+        set clk [$inst findITerm CLK]
+        if {$clk eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        if {[dict exists $done $name]} continue
+        dict set done $name 1
+        if {$slack < $::eco_top_skew_floor} {
+            utl::info FLW 1194 [format "ECO skew: %s fails setup by %.1f ps, beyond a clock buffer's reach" $name $slack]
+            continue
+        }
+        set clk_pin [$sta_inst find_pin CLK]
+        if {$clk_pin eq "NULL" || $clk_pin eq ""} continue
+        set out [find_timing_paths -path_delay max -from $clk_pin -group_path_count 1 -endpoint_path_count 1]
+        set room 1e9
+        foreach o $out {
+            set room [expr {min($room, [eco_top_path_slack_ps $o])}]
+        }
+        if {$room < $::eco_top_skew_room} {
+            utl::info FLW 1194 [format "ECO skew: %s fails setup by %.1f ps; its own paths have %.1f ps, no buffer" $name $slack $room]
+            continue
+        }
+        set net [get_nets -of_objects $clk_pin]
+        lassign [$inst getLocation] x y
+        incr added
+        insert_buffer -buffer_cell $::eco_top_skew_cell -net $net -load_pins $clk_pin \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name eco_skew_$added -net_name eco_skew_net_$added
+        utl::info FLW 1195 [format "ECO skew: %s fails setup by %.1f ps with %.1f ps on its own paths; its clock pin behind eco_skew_%d" \
+            $name $slack $room $added]
+    }
+    return $added
+}
+
 set ::eco_top_routed_rounds 0
 
 proc eco_top_figures {} {
@@ -243,6 +334,17 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
         }
         set before [eco_snapshot $block]
         global_route -start_incremental
+        # Nets that the round adds get placement estimates: with no
+        # estimate (EST-0027) T35's round timed them with no wire, sized
+        # its repair buffers for short wires (63 slew pins at sign-off),
+        # and read hold at lane 5's input pins 25 ps better than the
+        # extraction after its route. The nets that stay keep the
+        # extraction, read again over the estimates.
+        estimate_parasitics -placement
+        eco_top_read_sdc $spef
+        lassign [eco_top_figures] setup hold slews caps
+        utl::info FLW 1196 [format "ECO round %d on the extraction with estimates for new nets: worst setup %.1f ps, worst hold %.1f ps, %d slew violations" \
+            $round [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews]
         if {$clock_count > 0} {
             set added [eco_clock_split $block $clock_nets $clock_size $clock_cell]
             # The split moves the latency of the nets' registers.
@@ -265,12 +367,22 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
         if {$round == 1} {
             set added [eco_scan_en_lanes $block]
             utl::info FLW 1178 "ECO round $round: $added scan_en buffers for the lanes' pins"
+            set added [eco_scan_en_top $block]
+            utl::info FLW 1178 "ECO round $round: $added scan_en buffers for the tree's deep nets"
+        }
+        if {$setup < 0} {
+            set added [eco_top_useful_skew $block]
+            lassign [eco_top_figures] setup hold slews caps
+            utl::info FLW 1197 [format "ECO round %d after %d useful-skew clock buffers: worst setup %.1f ps, worst hold %.1f ps" \
+                $round $added [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
         }
         if {$slews > 0} {
             detailed_placement
             set threshold [expr {320.0 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
             set ports [port_buffers $block BUFx4_ASAP7_75t_R $threshold eco$round]
             utl::info FLW 1160 [format "ECO round %d: %d output ports over %.0f ps buffered at the port" $round $ports $threshold]
+            set upsized [eco_top_upsize_slew $block]
+            utl::info FLW 1193 "ECO round $round: $upsized slew drivers upsized"
             set split [eco_split_slew $block]
             utl::info FLW 988 "ECO round $round: $split nets split for slew"
         }
