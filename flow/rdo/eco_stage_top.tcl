@@ -151,9 +151,13 @@ proc eco_slew_violators {} {
 # repaired setup to +10 ps and hold to +10 ps, and its extraction after the
 # full route read -36.3 ps and -11.7 ps; with +25 ps and +15 ps (3,549 hold
 # buffers) it read -95.9 ps and -9.2 ps. A route of the changed nets keeps
-# the other nets' parasitics, and the margins are the flow's.
+# the other nets' parasitics, and the margins are the flow's. Hold is
+# repaired to 15 ps: the flat timing check (both netlists, the lane's own
+# parasitics) read hold at lane 5's first registers 11.6 ps worse than
+# sign-off read at the lane's pins through its timing view (T35 after its
+# routed ECO: -26.7 against -15.1 ps).
 set eco_setup_margin [expr {[info exists ::env(RDO_ECO_SETUP_MARGIN)] ? $::env(RDO_ECO_SETUP_MARGIN) : 10}]
-set eco_hold_margin [expr {[info exists ::env(RDO_ECO_HOLD_MARGIN)] ? $::env(RDO_ECO_HOLD_MARGIN) : 10}]
+set eco_hold_margin [expr {[info exists ::env(RDO_ECO_HOLD_MARGIN)] ? $::env(RDO_ECO_HOLD_MARGIN) : 15}]
 
 # With RDO_TOP_ECO_ROUTE=changed, the nets on the scan-enable and
 # scan-input pins of the scan flops and clock gates are routed again with
@@ -235,12 +239,16 @@ proc eco_top_upsize_slew {block} {
 # Useful skew for the failing setup endpoints whose own paths have room:
 # a register whose data pin fails setup, while every path that it launches
 # has at least eco_top_skew_room ps of setup slack, gets a buffer on its
-# clock pin (eco_top_skew_cell, about 20 ps at the slow corner). On T35's
-# final database ec_ready reached u_stream/ec_nonempty_q -10.3 ps late,
-# with that register clocked 96 ps before the port budget's reference
-# register. The round's hold repair then reads the new latency.
-set eco_top_skew_room 60.0
+# clock pin (eco_top_skew_cell, taken as eco_top_skew_step ps at the slow
+# corner), two in series where the miss and eco_top_skew_margin need it.
+# On T35's final database ec_ready reached u_stream/ec_nonempty_q -10.3 ps
+# late, with that register clocked 96 ps before the port budget's
+# reference register; the flat timing check read the same path at
+# -24.5 ps. The round's hold repair then reads the new latency.
+set eco_top_skew_room 80.0
 set eco_top_skew_floor -40.0
+set eco_top_skew_margin 15.0
+set eco_top_skew_step 20.0
 set eco_top_skew_cell BUFx4_ASAP7_75t_L
 proc eco_top_path_slack_ps {path} {
     set slack [get_property $path slack]
@@ -282,14 +290,17 @@ proc eco_top_useful_skew {block} {
             utl::info FLW 1194 [format "ECO skew: %s fails setup by %.1f ps; its own paths have %.1f ps, no buffer" $name $slack $room]
             continue
         }
-        set net [get_nets -of_objects $clk_pin]
+        set count [expr {min(2, int(ceil(($::eco_top_skew_margin - $slack) / $::eco_top_skew_step)))}]
         lassign [$inst getLocation] x y
-        incr added
-        insert_buffer -buffer_cell $::eco_top_skew_cell -net $net -load_pins $clk_pin \
-            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name eco_skew_$added -net_name eco_skew_net_$added
-        utl::info FLW 1195 [format "ECO skew: %s fails setup by %.1f ps with %.1f ps on its own paths; its clock pin behind eco_skew_%d" \
-            $name $slack $room $added]
+        for {set i 0} {$i < $count} {incr i} {
+            set net [get_nets -of_objects $clk_pin]
+            incr added
+            insert_buffer -buffer_cell $::eco_top_skew_cell -net $net -load_pins $clk_pin \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name eco_skew_$added -net_name eco_skew_net_$added
+        }
+        utl::info FLW 1195 [format "ECO skew: %s fails setup by %.1f ps with %.1f ps on its own paths; %d clock buffers on its clock pin" \
+            $name $slack $room $count]
     }
     return $added
 }
