@@ -260,6 +260,10 @@ proc eco_top_path_slack_ps {path} {
     return $slack
 }
 proc eco_top_useful_skew {block} {
+    set master [[ord::get_db] findMaster $::eco_top_skew_cell]
+    if {$master eq "NULL"} {
+        error "no master $::eco_top_skew_cell"
+    }
     set done [dict create]
     set added 0
     set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0]
@@ -292,12 +296,20 @@ proc eco_top_useful_skew {block} {
         }
         set count [expr {min(2, int(ceil(($::eco_top_skew_margin - $slack) / $::eco_top_skew_step)))}]
         lassign [$inst getLocation] x y
+        # Made in the database, as the scan_en branches are: a second
+        # insert_buffer on the net that the first had made was followed by
+        # a crash (signal 11) at the next timing update.
         for {set i 0} {$i < $count} {incr i} {
-            set net [get_nets -of_objects $clk_pin]
             incr added
-            insert_buffer -buffer_cell $::eco_top_skew_cell -net $net -load_pins $clk_pin \
-                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-                -buffer_name eco_skew_$added -net_name eco_skew_net_$added
+            set buffer [odb::dbInst_create $block $master eco_skew_$added]
+            set out [odb::dbNet_create $block eco_skew_net_$added]
+            $buffer setLocation $x [expr {$y + $i * 270}]
+            $buffer setPlacementStatus PLACED
+            set from [$clk getNet]
+            $clk disconnect
+            [$buffer findITerm A] connect $from
+            [$buffer findITerm Y] connect $out
+            $clk connect $out
         }
         utl::info FLW 1195 [format "ECO skew: %s fails setup by %.1f ps with %.1f ps on its own paths; %d clock buffers on its clock pin" \
             $name $slack $room $count]
@@ -351,7 +363,13 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
         # and read hold at lane 5's input pins 25 ps better than the
         # extraction after its route. The nets that stay keep the
         # extraction, read again over the estimates.
+        # The SDC picks its reference registers from the clock arrivals
+        # when it is read, so the extraction is read before it too: read
+        # on the estimates alone, it took setup from -11.5 to -32.9 ps.
         estimate_parasitics -placement
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $spef
+        }
         eco_top_read_sdc $spef
         lassign [eco_top_figures] setup hold slews caps
         utl::info FLW 1196 [format "ECO round %d on the extraction with estimates for new nets: worst setup %.1f ps, worst hold %.1f ps, %d slew violations" \
