@@ -237,19 +237,17 @@ proc eco_top_upsize_slew {block} {
 }
 
 # Useful skew for the failing setup endpoints whose own paths have room:
-# a register whose data pin fails setup, while every path that it launches
-# has at least eco_top_skew_room ps of setup slack, gets a buffer on its
-# clock pin (eco_top_skew_cell, taken as eco_top_skew_step ps at the slow
-# corner), two in series where the miss and eco_top_skew_margin need it.
-# On T35's final database ec_ready reached u_stream/ec_nonempty_q -10.3 ps
-# late, with that register clocked 96 ps before the port budget's
-# reference register; the flat timing check read the same path at
-# -24.5 ps. The round's hold repair then reads the new latency.
+# a register whose data pin fails setup by less than eco_top_skew_floor,
+# while every path that it launches has at least eco_top_skew_room ps of
+# setup slack, gets a buffer on its clock pin (eco_top_skew_cell, an RVT
+# BUFx2 with one load: about 30 ps at the slow corner). On T35's final
+# database ec_ready reached u_stream/ec_nonempty_q -10.3 ps late, with
+# that register clocked 96 ps before the port budget's reference
+# register; the flat timing check read the same path at -24.5 ps. The
+# round's hold repair then reads the new latency.
 set eco_top_skew_room 80.0
-set eco_top_skew_floor -40.0
-set eco_top_skew_margin 15.0
-set eco_top_skew_step 20.0
-set eco_top_skew_cell BUFx4_ASAP7_75t_L
+set eco_top_skew_floor -25.0
+set eco_top_skew_cell BUFx2_ASAP7_75t_R
 proc eco_top_path_slack_ps {path} {
     set slack [get_property $path slack]
     # The property is in the user's time unit (ps here); guard against
@@ -260,10 +258,6 @@ proc eco_top_path_slack_ps {path} {
     return $slack
 }
 proc eco_top_useful_skew {block} {
-    set master [[ord::get_db] findMaster $::eco_top_skew_cell]
-    if {$master eq "NULL"} {
-        error "no master $::eco_top_skew_cell"
-    }
     set done [dict create]
     set added 0
     set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0]
@@ -276,6 +270,7 @@ proc eco_top_useful_skew {block} {
         if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock]} continue
         set clk [$inst findITerm CLK]
         if {$clk eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
         set name [$inst getName]
         if {[dict exists $done $name]} continue
         dict set done $name 1
@@ -294,25 +289,13 @@ proc eco_top_useful_skew {block} {
             utl::info FLW 1194 [format "ECO skew: %s fails setup by %.1f ps; its own paths have %.1f ps, no buffer" $name $slack $room]
             continue
         }
-        set count [expr {min(2, int(ceil(($::eco_top_skew_margin - $slack) / $::eco_top_skew_step)))}]
-        lassign [$inst getLocation] x y
-        # Made in the database, as the scan_en branches are: a second
-        # insert_buffer on the net that the first had made was followed by
-        # a crash (signal 11) at the next timing update.
-        for {set i 0} {$i < $count} {incr i} {
-            incr added
-            set buffer [odb::dbInst_create $block $master eco_skew_$added]
-            set out [odb::dbNet_create $block eco_skew_net_$added]
-            $buffer setLocation $x [expr {$y + $i * 270}]
-            $buffer setPlacementStatus PLACED
-            set from [$clk getNet]
-            $clk disconnect
-            [$buffer findITerm A] connect $from
-            [$buffer findITerm Y] connect $out
-            $clk connect $out
-        }
-        utl::info FLW 1195 [format "ECO skew: %s fails setup by %.1f ps with %.1f ps on its own paths; %d clock buffers on its clock pin" \
-            $name $slack $room $count]
+        set net [get_nets -of_objects $clk_pin]
+        incr added
+        insert_buffer -buffer_cell $::eco_top_skew_cell -net $net -load_pins $clk_pin \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name eco_skew_$added -net_name eco_skew_net_$added
+        utl::info FLW 1195 [format "ECO skew: %s fails setup by %.1f ps with %.1f ps on its own paths; its clock pin behind eco_skew_%d" \
+            $name $slack $room $added]
     }
     return $added
 }
@@ -357,23 +340,6 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
         }
         set before [eco_snapshot $block]
         global_route -start_incremental
-        # Nets that the round adds get placement estimates: with no
-        # estimate (EST-0027) T35's round timed them with no wire, sized
-        # its repair buffers for short wires (63 slew pins at sign-off),
-        # and read hold at lane 5's input pins 25 ps better than the
-        # extraction after its route. The nets that stay keep the
-        # extraction, read again over the estimates.
-        # The SDC picks its reference registers from the clock arrivals
-        # when it is read, so the extraction is read before it too: read
-        # on the estimates alone, it took setup from -11.5 to -32.9 ps.
-        estimate_parasitics -placement
-        foreach corner $::env(CORNERS) {
-            read_spef -corner $corner $spef
-        }
-        eco_top_read_sdc $spef
-        lassign [eco_top_figures] setup hold slews caps
-        utl::info FLW 1196 [format "ECO round %d on the extraction with estimates for new nets: worst setup %.1f ps, worst hold %.1f ps, %d slew violations" \
-            $round [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews]
         if {$clock_count > 0} {
             set added [eco_clock_split $block $clock_nets $clock_size $clock_cell]
             # The split moves the latency of the nets' registers.
@@ -399,6 +365,28 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
             set added [eco_scan_en_top $block]
             utl::info FLW 1178 "ECO round $round: $added scan_en buffers for the tree's deep nets"
         }
+        # The nets that the round adds from here on get placement
+        # estimates: with no
+        # estimate (EST-0027) T35's round timed them with no wire, sized
+        # its repair buffers for short wires (63 slew pins at sign-off),
+        # and read hold at lane 5's input pins 25 ps better than the
+        # extraction after its route. The nets that stay keep the
+        # extraction, read again over the estimates. The edits above, made
+        # in the database, come before: with the estimates in place, the
+        # first timing update after an edit of a register's clock pin in
+        # the database (and after two insert_buffer calls in series on one
+        # pin) crashed with signal 11.
+        # The SDC picks its reference registers from the clock arrivals
+        # when it is read, so the extraction is read before it too: read
+        # on the estimates alone, it took setup from -11.5 to -32.9 ps.
+        estimate_parasitics -placement
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $spef
+        }
+        eco_top_read_sdc $spef
+        lassign [eco_top_figures] setup hold slews caps
+        utl::info FLW 1196 [format "ECO round %d on the extraction with estimates for new nets: worst setup %.1f ps, worst hold %.1f ps, %d slew violations" \
+            $round [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews]
         if {$setup < 0} {
             set added [eco_top_useful_skew $block]
             lassign [eco_top_figures] setup hold slews caps
