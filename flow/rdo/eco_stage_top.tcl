@@ -215,6 +215,7 @@ source [file join $eco_here port_buffers.tcl]
 # that no repair on estimates sees the miss. The larger footprint is
 # legalized with the round's other changed cells.
 set eco_top_slew_cell BUFx12f_ASAP7_75t_L
+set eco_top_small_buffers {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_* BUFx4f_ASAP7_75t_* BUFx5_ASAP7_75t_*}
 proc eco_top_upsize_slew {block} {
     set master [[ord::get_db] findMaster $::eco_top_slew_cell]
     if {$master eq "NULL"} {
@@ -236,7 +237,8 @@ proc eco_top_upsize_slew {block} {
     return $count
 }
 
-# Useful skew for the failing setup endpoints whose own paths have room:
+# Useful skew for the failing setup endpoints whose own paths have room
+# (made with the round's other edits, on the extraction):
 # a register whose data pin fails setup by less than eco_top_skew_floor,
 # while every path that it launches has at least eco_top_skew_room ps of
 # setup slack, gets a buffer on its clock pin (eco_top_skew_cell, an RVT
@@ -347,6 +349,12 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
             utl::info FLW 979 [format "ECO round %d after %d clock buffers: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations" \
                 $round $added [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews $caps]
         }
+        if {$setup < 0} {
+            set added [eco_top_useful_skew $block]
+            lassign [eco_top_figures] setup hold slews caps
+            utl::info FLW 1197 [format "ECO round %d after %d useful-skew clock buffers: worst setup %.1f ps, worst hold %.1f ps" \
+                $round $added [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+        }
         if {$skew_count > 0} {
             set added [eco_port_skew_fix $block $skew_nets $::eco_port_skew_cell]
             lassign [eco_top_figures] setup hold slews caps
@@ -365,34 +373,6 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
             set added [eco_scan_en_top $block]
             utl::info FLW 1178 "ECO round $round: $added scan_en buffers for the tree's deep nets"
         }
-        # The nets that the round adds from here on get placement
-        # estimates: with no
-        # estimate (EST-0027) T35's round timed them with no wire, sized
-        # its repair buffers for short wires (63 slew pins at sign-off),
-        # and read hold at lane 5's input pins 25 ps better than the
-        # extraction after its route. The nets that stay keep the
-        # extraction, read again over the estimates. The edits above, made
-        # in the database, come before: with the estimates in place, the
-        # first timing update after an edit of a register's clock pin in
-        # the database (and after two insert_buffer calls in series on one
-        # pin) crashed with signal 11.
-        # The SDC picks its reference registers from the clock arrivals
-        # when it is read, so the extraction is read before it too: read
-        # on the estimates alone, it took setup from -11.5 to -32.9 ps.
-        estimate_parasitics -placement
-        foreach corner $::env(CORNERS) {
-            read_spef -corner $corner $spef
-        }
-        eco_top_read_sdc $spef
-        lassign [eco_top_figures] setup hold slews caps
-        utl::info FLW 1196 [format "ECO round %d on the extraction with estimates for new nets: worst setup %.1f ps, worst hold %.1f ps, %d slew violations" \
-            $round [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews]
-        if {$setup < 0} {
-            set added [eco_top_useful_skew $block]
-            lassign [eco_top_figures] setup hold slews caps
-            utl::info FLW 1197 [format "ECO round %d after %d useful-skew clock buffers: worst setup %.1f ps, worst hold %.1f ps" \
-                $round $added [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
-        }
         if {$slews > 0} {
             detailed_placement
             set threshold [expr {320.0 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
@@ -403,8 +383,16 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
             set split [eco_split_slew $block]
             utl::info FLW 988 "ECO round $round: $split nets split for slew"
         }
+        # The round's new nets have no parasitics (EST-0027: no estimate
+        # with the extraction loaded; placement estimates over it made the
+        # next timing update after a clock-pin edit crash with signal 11),
+        # so repair_design sizes its buffers for no wire: T35's round left
+        # BUFx2 repair buffers on 134 um nets (63 slew pins at sign-off).
+        # Buffers below BUFx6f are barred for repair_design alone.
         if {$slews > 0 || $caps > 0} {
+            set_dont_use $::eco_top_small_buffers
             repair_design
+            unset_dont_use $::eco_top_small_buffers
         }
         if {$setup < 0 || $hold < 0} {
             repair_timing -setup_margin $::eco_setup_margin -hold_margin $hold_margin -repair_tns 100
