@@ -260,19 +260,20 @@ proc eco_top_path_slack_ps {path} {
     return $slack
 }
 proc eco_top_useful_skew {block} {
+    # The path objects of one find_timing_paths are freed by the next
+    # search and by any edit, so each step reads what it needs first: the
+    # failing endpoints, then each register's own paths, then the edits.
+    # (Reading a path after an edit crashed the session with signal 11.)
     set done [dict create]
-    set added 0
-    set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0]
-    foreach path $paths {
+    set candidates {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
         set slack [eco_top_path_slack_ps $path]
         set end [get_property $path endpoint]
         set sta_inst [$end instance]
         if {$sta_inst eq "NULL" || $sta_inst eq ""} continue
         set inst [sta::sta_to_db_inst $sta_inst]
         if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock]} continue
-        set clk [$inst findITerm CLK]
-        if {$clk eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
-        lassign [$inst getLocation] x y
+        if {[$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
         set name [$inst getName]
         if {[dict exists $done $name]} continue
         dict set done $name 1
@@ -282,15 +283,25 @@ proc eco_top_useful_skew {block} {
         }
         set clk_pin [$sta_inst find_pin CLK]
         if {$clk_pin eq "NULL" || $clk_pin eq ""} continue
-        set out [find_timing_paths -path_delay max -from $clk_pin -group_path_count 1 -endpoint_path_count 1]
+        lappend candidates [list $inst $name $clk_pin $slack]
+    }
+    set chosen {}
+    foreach candidate $candidates {
+        lassign $candidate inst name clk_pin slack
         set room 1e9
-        foreach o $out {
+        foreach o [find_timing_paths -path_delay max -from $clk_pin -group_path_count 1 -endpoint_path_count 1] {
             set room [expr {min($room, [eco_top_path_slack_ps $o])}]
         }
         if {$room < $::eco_top_skew_room} {
             utl::info FLW 1194 [format "ECO skew: %s fails setup by %.1f ps; its own paths have %.1f ps, no buffer" $name $slack $room]
             continue
         }
+        lappend chosen [list $inst $name $clk_pin $slack $room]
+    }
+    set added 0
+    foreach item $chosen {
+        lassign $item inst name clk_pin slack room
+        lassign [$inst getLocation] x y
         set net [get_nets -of_objects $clk_pin]
         incr added
         insert_buffer -buffer_cell $::eco_top_skew_cell -net $net -load_pins $clk_pin \
