@@ -360,12 +360,6 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
             utl::info FLW 979 [format "ECO round %d after %d clock buffers: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations" \
                 $round $added [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews $caps]
         }
-        if {$setup < 0} {
-            set added [eco_top_useful_skew $block]
-            lassign [eco_top_figures] setup hold slews caps
-            utl::info FLW 1197 [format "ECO round %d after %d useful-skew clock buffers: worst setup %.1f ps, worst hold %.1f ps" \
-                $round $added [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
-        }
         if {$skew_count > 0} {
             set added [eco_port_skew_fix $block $skew_nets $::eco_port_skew_cell]
             lassign [eco_top_figures] setup hold slews caps
@@ -384,6 +378,29 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
             set added [eco_scan_en_top $block]
             utl::info FLW 1178 "ECO round $round: $added scan_en buffers for the tree's deep nets"
         }
+        # The nets that the round adds from here on get placement
+        # estimates, the edits in the database above being made first: with
+        # no estimate (EST-0027) T35's round timed new nets with no wire,
+        # sized its repair buffers for short wires (63 slew pins at
+        # sign-off) and read -75.9 ps of setup after its route where its
+        # repairs had left +10 ps. The extraction is read again over the
+        # estimates, before the SDC too, since the SDC picks its reference
+        # registers from the clock arrivals when it is read (read on the
+        # estimates alone, setup went from -11.5 to -32.9 ps).
+        estimate_parasitics -placement
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $spef
+        }
+        eco_top_read_sdc $spef
+        lassign [eco_top_figures] setup hold slews caps
+        utl::info FLW 1196 [format "ECO round %d on the extraction with estimates for new nets: worst setup %.1f ps, worst hold %.1f ps, %d slew violations" \
+            $round [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews]
+        if {$setup < 0} {
+            set added [eco_top_useful_skew $block]
+            lassign [eco_top_figures] setup hold slews caps
+            utl::info FLW 1197 [format "ECO round %d after %d useful-skew clock buffers: worst setup %.1f ps, worst hold %.1f ps" \
+                $round $added [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+        }
         if {$slews > 0} {
             detailed_placement
             set threshold [expr {320.0 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
@@ -394,12 +411,10 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
             set split [eco_split_slew $block]
             utl::info FLW 988 "ECO round $round: $split nets split for slew"
         }
-        # The round's new nets have no parasitics (EST-0027: no estimate
-        # with the extraction loaded; placement estimates over it made the
-        # next timing update after a clock-pin edit crash with signal 11),
-        # so repair_design sizes its buffers for no wire: T35's round left
-        # BUFx2 repair buffers on 134 um nets (63 slew pins at sign-off).
-        # Buffers below BUFx6f are barred for repair_design alone.
+        # Placement estimates read T35's worst slew nets at a third of
+        # their routed wire (see eco_top_upsize_slew), so buffers below
+        # BUFx6f are barred for repair_design alone: T35's round had left
+        # BUFx2 repair buffers on 134 um nets.
         if {$slews > 0 || $caps > 0} {
             set_dont_use $::eco_top_small_buffers
             repair_design
