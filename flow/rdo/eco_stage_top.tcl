@@ -155,7 +155,10 @@ proc eco_slew_violators {} {
 # repaired to 15 ps: the flat timing check (both netlists, the lane's own
 # parasitics) read hold at lane 5's first registers 11.6 ps worse than
 # sign-off read at the lane's pins through its timing view (T35 after its
-# routed ECO: -26.7 against -15.1 ps).
+# routed ECO: -26.7 against -15.1 ps). That round (2,458 hold buffers)
+# left sign-off's hold met (+1.6 ps, flat -10.1 ps), and each hold buffer
+# is a net to route again, so a round on its database repairs hold to
+# RDO_ECO_HOLD_MARGIN=5 (make line).
 set eco_setup_margin [expr {[info exists ::env(RDO_ECO_SETUP_MARGIN)] ? $::env(RDO_ECO_SETUP_MARGIN) : 10}]
 set eco_hold_margin [expr {[info exists ::env(RDO_ECO_HOLD_MARGIN)] ? $::env(RDO_ECO_HOLD_MARGIN) : 15}]
 
