@@ -14,8 +14,9 @@ hooks. The lane is hardened once and placed six times.
 
 ![Top after routing](doc/img/rdo_top_route.png)
 
-The picture is the final database of run T35 (in runs/) after its
-changed-net routed ECO and fill, drawn from a DEF written from 6_final.odb,
+The picture is the final database of run T35 (in runs/) after the second
+round of its changed-net routed ECO and fill (flow of commit dd43909),
+drawn from the DEF that the flow's final stage wrote with 6_final.odb,
 601.6 x 300.8 um, with the six lane abstracts in two rows and the top's
 own cells, under their filler cells, in the north band and the channels
 between the lanes. doc/img/rdo_lane_route.png shows the
