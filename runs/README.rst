@@ -68,6 +68,8 @@ T35  top    global route    -9.1    -252    +10.0   0         \-      \-      to
 T35  top    sign-off        -36.6   \-      -23.0   0         0       6,495   top_route.rst
 T35  top    routed ECO      -11.5   \-      -15.1   0         0       \-      top_route.rst
 T35  top    sign-off        -11.6   \-      -15.1   0         0       6,577   top_route.rst
+T35  top    routed ECO      -118.7  \-      +1.6    0         0       \-      top_route.rst
+T35  top    sign-off        -118.7  \-      +1.6    0         0       6,791   top_route.rst
 I1   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 I2   top    floorplan IR    \-      \-      \-      \-        \-      \-      ir_early.rst
 ===  =====  ==============  ======  ======  ======  ========  ======  ======  ==============
@@ -155,4 +157,12 @@ The ECO's earlier full-route form on the same database is not a row of
 its own: its route was extracted (-95.9 ps, -9.2 ps) but the stage
 stopped before it wrote a database (runs/top_route.rst, T35 routed ECO,
 second form).
+Its fifth row is the second changed-net round, run on the final database
+of the first with the stage of commit dd43909 (the ECO's own extraction
+after its swap pass, the router's DRC count), and its sixth the sign-off
+run of that round's final database (SIGNOFF FAIL, not recorded: record
+failed on the first round's recorded figures; drc, lvs and routing
+passed) (runs/top_route.rst, T35 second changed-net round and T35
+sign-off after the second round). The third round stopped before any
+routing and has no row (runs/top_route.rst, T35 third round, stopped).
 
