@@ -381,8 +381,9 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
             set added [eco_scan_en_top $block]
             utl::info FLW 1178 "ECO round $round: $added scan_en buffers for the tree's deep nets"
         }
-        # The nets that the round adds from here on get placement
-        # estimates, the edits in the database above being made first: with
+        # With RDO_TOP_ECO_ESTIMATE=1 the nets that the round adds from
+        # here on get placement estimates, the edits in the database above
+        # being made first: with
         # no estimate (EST-0027) T35's round timed new nets with no wire,
         # sized its repair buffers for short wires (63 slew pins at
         # sign-off) and read -75.9 ps of setup after its route where its
@@ -390,13 +391,20 @@ proc eco_top_run {block rounds hold_margin spef drt_args clock_limit clock_size 
         # estimates, before the SDC too, since the SDC picks its reference
         # registers from the clock arrivals when it is read (read on the
         # estimates alone, setup went from -11.5 to -32.9 ps).
-        estimate_parasitics -placement
-        foreach corner $::env(CORNERS) {
-            read_spef -corner $corner $spef
+        # RDO_TOP_ECO_ESTIMATE=1 (make line) turns this on; it is off by
+        # default since a third round on the second's database stopped in
+        # the slew split's insert_buffer with EST-0104 (inconsistent
+        # parasitics state), and the second round's route still took
+        # setup from +10.3 ps to -210.9 ps.
+        if {[info exists ::env(RDO_TOP_ECO_ESTIMATE)] && $::env(RDO_TOP_ECO_ESTIMATE) == 1} {
+            estimate_parasitics -placement
+            foreach corner $::env(CORNERS) {
+                read_spef -corner $corner $spef
+            }
+            eco_top_read_sdc $spef
         }
-        eco_top_read_sdc $spef
         lassign [eco_top_figures] setup hold slews caps
-        utl::info FLW 1196 [format "ECO round %d on the extraction with estimates for new nets: worst setup %.1f ps, worst hold %.1f ps, %d slew violations" \
+        utl::info FLW 1196 [format "ECO round %d before the repairs: worst setup %.1f ps, worst hold %.1f ps, %d slew violations" \
             $round [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews]
         if {$setup < 0} {
             set added [eco_top_useful_skew $block]
