@@ -37,14 +37,24 @@ The block is **not signed off**: the lane is, the top is not.
   to L14's and L15's) (runs/lane_route.rst, L16). `make checks-lane`
   passed on the same database. The top's hand-off views of the lane are
   written from it.
-- Top: the last whole sign-off run of the top is T35's after its
-  changed-net routed ECO (commit dc19e4e): `signoff run signoff/rdo.toml
-  -j 8 --record` gave SIGNOFF OPEN: slack, clocks and electrical open on
-  their pending rows, and every other check passing; func setup -11.6 ps at SS on 5
-  endpoints, hold -15.1 ps at FF on 100, shift setup -51.3 ps at SS on 38
-  top scan-enable pins, 2 register clock pins at 196.5 ps at TT, and 63
-  pins over the slew limit (runs/top_route.rst, T35 changed-net ECO and
-  T35 sign-off after the ECO). The run before it was T35's readout below;
+- Top: the last whole sign-off run of the top is T35's after the second
+  round of its changed-net routed ECO (flow of commit dd43909, not
+  recorded): SIGNOFF FAIL, 26 checks passed; slack, clocks and electrical
+  open on their pending rows, and record failed against the figures
+  recorded from the first round (cell area 6,790.8 against 6,576.6 um2,
+  setup -118.7 against -51.3 ps). Hold, the shift mode's setup and the
+  clock slew now pass at every corner; func setup is -118.7 ps at SS on
+  144 endpoints, two port registers stand 2 ps past the 45.45 ps limit at
+  FF, and 102 pins are over the slew limit (runs/top_route.rst, T35
+  second changed-net round and T35 sign-off after the second round). The
+  recorded run is the one before it, after the first round (commit
+  dc19e4e, `--record`): SIGNOFF OPEN, 26 checks passed; func setup
+  -11.6 ps at SS on 5 endpoints, hold -15.1 ps at FF on 100, shift setup
+  -51.3 ps at SS on 38 top scan-enable pins, 2 register clock pins at
+  196.5 ps at TT, and 63 pins over the slew limit (runs/top_route.rst, T35
+  changed-net ECO and T35 sign-off after the ECO). A third round on the
+  second's database stopped before routing (EST-0104; runs/top_route.rst,
+  T35 third round, stopped). The run before the first round was T35's readout below;
   the one before it was T21's (commit 32344ab, on the views of the
   earlier lane L13), which gave SIGNOFF FAIL with setup 98.8 ps and hold
   31.8 ps short (runs/top_route.rst, T21 sign-off). T31 (commit e7d7735, built on implementation views of L15's global-route
@@ -82,14 +92,15 @@ freeze, and again at 7de0bba with the bench's framing cases in ordinary
 traffic (runs/function.rst, Framing checks at the transfer and CU_COUNT at
 the ports). The layout figures of the top from T21 to T33 come from the
 RTL before that change, T34's and T35's from the RTL after it; the top's
-sign-off figures are those of T35 after its changed-net routed ECO (flow of
-commit dc19e4e). CI passed at commit d2a47c5.
+sign-off figures are those of T35 after the first round of its changed-net
+routed ECO (flow of commit dc19e4e, recorded) and after the second round
+(flow of commit dd43909, not recorded). CI passed at commit d2a47c5.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +12.9 ps at sign-off; +46.1 ps placed, +35.9 ps after the clock tree, +22.5 ps at global route (L14, L15 and L16 alike); top -11.6 ps at sign-off after the changed-net routed ECO (5 endpoints; -75.9 ps extracted after its route, -11.5 ps after its swap pass), -36.6 ps at sign-off on the router database with no ECO round, -36.3 ps extracted after one ECO round with a full route, -9.1 ps at global route (-3.1 ps with the SDC read again) (T35); -50.3 ps at global route and -26.4 ps after the clock tree's repair (T34), +0.09 ps (TNS 0) at global route on the RTL before the ninth change (T33); -0.23 ps at global route and -70.0 ps extracted after detailed routing (T31, on the lane's implementation views), -98.8 ps at sign-off (T21) | L16, T35, T34, T33, T31, T21 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +11.6 ps at SS, +2.9 ps at FF at sign-off (L14, L15 and L16 alike); top -15.1 ps at FF and +9.5 ps at SS at sign-off after the changed-net routed ECO (T35), -23.0 ps at FF and -7.3 ps at SS at sign-off on the router database with no ECO round, -11.7 ps extracted after one ECO round (T35); within the 10 ps margin after the global route's hold repair (T34), -24.9 ps after the clock tree's; +9.6 ps at global route on the RTL before the ninth change (T33); +10.0 ps at global route and -32.4 ps extracted after detailed routing (T31), -31.8 ps at FF at sign-off (T21) | L16, T35, T34, T33, T31, T21 |
-| clock tree | reported | lane latency 272.8 ps, skew 64.6 ps, port skew 16.9 ps (L14); top at sign-off after the changed-net routed ECO: latency 658.1 ps, skew 105.7 ps, port-skew items pass, 2 clock pins over 60 ps at TT (196.5 ps) (T35); on the router database with no ECO round: latency 657.1 ps, skew 97.3 ps, port skew 53.0 ps (FF; 47.5 ps at SS), 37 clock pins over 60 ps at TT (T35); top, in the clock-tree stage: lanes within 10.3 ps of the top registers' mean at SS and 20.7 ps at FF, cfg_clk -21.6 ps off core_clk at the crossings at SS and +24.6 ps at FF, register-tree leaves 683.1 to 725.5 ps at SS (T34); the first T34 tree stopped at -30.4 and +30.6 ps (FLW-0955) | L14, T35, T34 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | lane +12.9 ps at sign-off; +46.1 ps placed, +35.9 ps after the clock tree, +22.5 ps at global route (L14, L15 and L16 alike); top -118.7 ps at sign-off after the second changed-net ECO round (144 endpoints; -210.9 ps extracted after its route, -118.7 ps after its swap pass), -11.6 ps at sign-off after the first round (5 endpoints; -75.9 ps extracted after its route, -11.5 ps after its swap pass), -36.6 ps at sign-off on the router database with no ECO round, -36.3 ps extracted after one ECO round with a full route, -9.1 ps at global route (-3.1 ps with the SDC read again) (T35); -50.3 ps at global route and -26.4 ps after the clock tree's repair (T34), +0.09 ps (TNS 0) at global route on the RTL before the ninth change (T33); -0.23 ps at global route and -70.0 ps extracted after detailed routing (T31, on the lane's implementation views), -98.8 ps at sign-off (T21) | L16, T35, T34, T33, T31, T21 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +11.6 ps at SS, +2.9 ps at FF at sign-off (L14, L15 and L16 alike); top +1.6 ps at FF at sign-off after the second changed-net ECO round, met in every mode (T35), -15.1 ps at FF and +9.5 ps at SS after the first round (T35), -23.0 ps at FF and -7.3 ps at SS at sign-off on the router database with no ECO round, -11.7 ps extracted after one ECO round (T35); within the 10 ps margin after the global route's hold repair (T34), -24.9 ps after the clock tree's; +9.6 ps at global route on the RTL before the ninth change (T33); +10.0 ps at global route and -32.4 ps extracted after detailed routing (T31), -31.8 ps at FF at sign-off (T21) | L16, T35, T34, T33, T31, T21 |
+| clock tree | reported | lane latency 272.8 ps, skew 64.6 ps, port skew 16.9 ps (L14); top at sign-off after the second changed-net ECO round: every clock pin within 60 ps at TT, 2 port registers 47.5 ps after the core_clk mean at FF against 45.45 ps (T35); after the first round: latency 658.1 ps, skew 105.7 ps, port-skew items pass, 2 clock pins over 60 ps at TT (196.5 ps) (T35); on the router database with no ECO round: latency 657.1 ps, skew 97.3 ps, port skew 53.0 ps (FF; 47.5 ps at SS), 37 clock pins over 60 ps at TT (T35); top, in the clock-tree stage: lanes within 10.3 ps of the top registers' mean at SS and 20.7 ps at FF, cfg_clk -21.6 ps off core_clk at the crossings at SS and +24.6 ps at FF, register-tree leaves 683.1 to 725.5 ps at SS (T34); the first T34 tree stopped at -30.4 and +30.6 ps (FLW-0955) | L14, T35, T34 |
 | throughput | one CU per 800 cycles | 458 cycles per CU (lane sign-off bench), 460 (top bench workload) | L14 |
 | decision loop | 7 cycles at most | 6 cycles from the lane's cost to the next header | RTL, spec 10.1 |
 | port budgets | MC 360, FF 450, EC 410, LF 360, AXI 910 ps | in the SDC of each mode; the lane's sign-off passes its port checks (L14) | L14 |
@@ -101,9 +112,9 @@ commit dc19e4e). CI passed at commit d2a47c5.
 | layer RC against OpenRCX | within 5% per layer | lane: every layer M2 to M6 within 2.4% on L14's final database; top: the lane's set-up read 19.3% off on T31's router database (M6), so the top has its own set-up from those segment sums (T31, T32) | L14, T31 |
 | pre-route against extracted slack | 35 ps on 90% of 1,000 endpoints | 92.4% on L14's final database (88.1% on its router database before the ECO) | L14 |
 | stage margins | drift within each margin | within every margin, largest -7.0 ps under it at the clock tree (L14) | L14 |
-| routing and DRC | no violation | lane 0 router and 0 DRC violations (L14, L15); top 0 router violations in 1 h 13 min and again after the changed-net ECO's route (1 h 09 min), drc and lvs pass at sign-off on both (T35), 0 router violations (T31, and T31's ECO with a full route) | L15, T35, T31 |
+| routing and DRC | no violation | lane 0 router and 0 DRC violations (L14, L15); top 0 router violations in 1 h 13 min and again after each changed-net ECO round's route (1 h 09 min and 1 h 06 min), drc and lvs pass at sign-off on both (T35), 0 router violations (T31, and T31's ECO with a full route) | L15, T35, T31 |
 | size | about 209,000 cells, 32 SRAMs | 428,724 cells, 24 SRAMs (six lanes) | L1 |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 27 checks (L14, L15 and L16 from empty builds); top SIGNOFF OPEN after T35's changed-net routed ECO (recorded): 26 checks pass, slack, clocks and electrical open on their pending rows; SIGNOFF FAIL on T35's router database with no ECO round (T35) | L16, T35 |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 27 checks (L14, L15 and L16 from empty builds); top SIGNOFF FAIL after T35's second changed-net ECO round (not recorded): 26 checks pass, slack, clocks and electrical open on their pending rows, record failed on the first round's figures; SIGNOFF OPEN after the first round (recorded): 26 checks pass, slack, clocks and electrical open; SIGNOFF FAIL on T35's router database with no ECO round (T35) | L16, T35 |
 
 ## Closed and open
 
@@ -129,18 +140,19 @@ Closed:
 - the lanes' `scan_en` pins get branches of their own in the routed ECO (flow/rdo/eco_scan_en.tcl): lane 4's pin moved from 44 buffers deep to 8 and lane 2's from 22 to 7, and sign-off's shift mode reads +1.64 to +2.39 ns of setup at the six lane pins (lane 4: -1.527 ns before) (runs/top_route.rst, T35 sign-off after the ECO);
 - the routed ECO can route only the nets that it changed (the default since commit 0543185) and resumes from its database before the detailed route after a stop on a pin without access point; routing every net on a scan flop's SE or SI pin with them (commit dc19e4e), T35's round routed in one try to 0 violations, after two tries without them had stopped on the SE pins of untouched nets;
 - the ECO's swap pass gives the cells that drive failing setup paths the next lower threshold voltage of the same footprint, with no routing: on T35 it took setup from -75.9 to -11.5 ps with 66 swaps, and from -36.6 to -14.4 ps on the router database in a probe;
+- the routed ECO's second changed-net round (flow of commit dd43909): the `scan_en` tree cut to 12 buffers deep by BUFx16f branches (77 buffers; flow/rdo/eco_scan_en.tcl), the clock split of a trunk net limited to its register pins, and hold repaired to 15 ps; sign-off's hold and shift setup pass at every corner on its final database, every register clock pin is within 60 ps at TT, and the flat timing check's shift mode passes at SS (runs/top_route.rst, T35 sign-off after the second round);
 - CI passed at commits cb875d1, 16feaa0, eab0d44, 5a4bda0 (the ninth RTL change with its constraints and flow), b210488 (T35's routing-stage and ECO hooks), 248fa79, dc19e4e (the ECO's port, scan_en, changed-net and swap steps and the flat timing check's port fix) and d2a47c5 (with T35's recorded sign-off figures), run in a fresh clone with an empty HOME (4 passed, 0 failed, 19 to 22 minutes each): function checks of both levels, the lane flow through placement and the early sign-off of both levels. Later commits change only the run records, the recorded sign-off figures (runs/signoff.csv, written by `signoff run --record`), the pending rows, the layout picture and this README; the early sign-off of T34's placement passed its five checks (lock, placement, constrained, exceptions, sdc);
 
 Open:
 
-- The top is not signed off. Its sign-off run after the changed-net routed ECO (T35, commit dc19e4e) leaves slack, clocks and electrical open: func setup -11.6 ps at SS on 5 endpoints (`ec_ready` to `u_stream/ec_nonempty_q`), hold -15.1 ps at FF on 100 endpoints (lane 5's stage registers to the lane's `dsp_shared` pins), shift setup -51.3 ps at SS on 38 of the top's own scan-enable pins, 2 register clock pins at 196.5 ps against 60 ps at TT, and 63 pins over the 320 ps slew limit, the worst at 1.196 ns (`u_stream/_13612_/A2`): the worst three are BUFx2 repair buffers that the ECO's repair_design placed in the channel between the lane rows to drive 134 um or more to the north band, sized with no parasitics estimate (EST-0027) (runs/top_route.rst, T35 sign-off after the ECO).
-- `scan_en` still reaches the top's own scan flops through the serial chain of repair buffers that the flow's repair_design built (4.8 ns at SS after the ECO routed those nets again); the ECO moved only the lanes' pins, which now pass. The chain needs to be rebuilt as a tree, or timed in the flow, whose functional SDC drops `scan_en`'s setup.
-- The routed ECO does not yet close. Routing the whole die again does not converge: with margins of +25 and +15 ps (3,549 hold buffers) T35's full-route round read -95.9 ps of setup after its route, against -36.3 ps with +10 ps margins. The changed-net form (routing the changed nets and every net on a scan flop's SE or SI pin, 10,713 nets, 1 h 09 min, one try) kept the other wires, but its repairs, timed on estimates for the rerouted nets, read -75.9 ps of setup and -15.1 ps of hold after the route; its swap pass brought setup to -11.5 ps without touching a wire (runs/top_route.rst, T35 routed ECO, second form, and T35 changed-net ECO). A second round was not run.
-- The ECO's port step moved the clock pins of `u_stream/ec_valid_q` and `stream_port_rst_n_q` above their leaf buffer onto a trunk net, where their clock slew is 196.5 ps at TT; the step needs to take the slew of the net it moves a pin to into account, or give the pins a buffer of their own.
+- The top is not signed off. Its last sign-off run, after the second changed-net ECO round (flow of commit dd43909), leaves slack, clocks and electrical open: func setup -118.7 ps at SS on 144 endpoints (lane 1's `rrd_data[41]` driving 62 fF to an AO22x2, 559.3 ps through it; a split buffer's input net reading 438.8 ps of wire delay into `u_stream/g_read_addr[*].crd_addr_q[8]`; the frame fetch entries from `ff_valid`, -30 to -38 ps), `stream_port_rst_n_q` and one other port register 47.5 ps after the core_clk mean at FF against 45.45 ps, and 102 pins over the 320 ps slew limit, the worst 1.229 ns (`u_stream/_13647_/A2`, the same lane output). Its record check fails against the figures recorded from the first round (runs/top_route.rst, T35 sign-off after the second round). The recorded run, after the first round, had setup -11.6 ps but hold, shift setup and clock slew open.
+- The routed ECO does not converge: each round meets its own margins on the extraction with estimates for the new nets, and the route undoes them. The first changed-net round read -75.9 ps of setup after its route (-11.5 ps after its swap pass), the second -210.9 ps (-118.7 ps after its swap pass, with 2,458 hold buffers and 77 scan_en buffers routed), and a full route of the die -95.9 ps. Whether the nets that the rounds route again come out on low layers or around the lanes was not read. A third round on the second's database stopped in the slew split's insert_buffer with EST-0104 (inconsistent parasitics state) with placement estimates in place, whose cause was not read; started again without them, its repair_timing left setup at -100.8 ps with 1,001 RSZ-0075 warnings (makeBufferedNet failed: no buffer inserted on the long nets), and it was stopped before its route (runs/top_route.rst, T35 third round, stopped). The ECO's useful-skew step ended the session with signal 11 in three tries until it read every path before its first edit (commit 92fd57e).
+- The build's top results hold the second round's final database (6_final); the third round's eco stage was left without outputs, so `make top-eco` runs a round again.
+- The lanes' output pins drive long nets in the top (lane 1's `rrd_data[41]`: 62 fF, 373.5 ps of slew at SS), which neither the routing stage nor the ECO buffers near the pin.
 - The routing stage's new steps (commit e8c41d5) fixed the input-port paths at global route (`ff_valid` into the frame fetch entries from -55.0 ps to met), but the entries' gates were delayed by BUFx4 steps of 26.4 ps against a clocks-check window of 45.45 ps, so entry 1 got one buffer only.
 - The cfg_clk balance meets the 30 ps at the clock tree (T34: 5.4 ps to spare at SS, after one stop), and crossings passes on the routed T35; the BUFx12f steps (0.40 ps from FF to SS for each ps at SS in T34) leave little room if a later tree needs more of them.
 - Global route is optimistic on the top's long data nets, and its estimate misreads some clock nets: from T35's global route (-3.1 ps with the SDC read again) to its router database (-36.6 ps) setup lost 34 ps, and hold went from met to -23.0 ps (runs/top_route.rst, T35 routed; Drift from T31's global route to its extraction). The top's own layer set-up takes two thirds of the median drift away; the rest is left to the routed ECO.
-- The project's own checks on T35's final database after the changed-net ECO: flat timing fails in func at SS (setup -24.5 ps, hold +9.5 ps) and FF (hold -26.7 ps), with every loaded driver annotated (the 86 drivers that the check had counted without parasitics were the 64 unread `mc_data` inputs [192] to [255] and the 22 unread AXI inputs, and the check now counts an unread input port as a driver without loads; commit 0940435); the shift mode, now timed flat too, fails at SS (setup -64.2 ps) and FF (hold -26.7 ps). The SLVT share passes on it (1.71% of 43,330 cells, run by hand with scripts/vt_share.tcl); the scan shift check was not run on it, and passed on T35's router database (15 of 15 chains, 68,374 scan flops) (runs/top_route.rst, T35 sign-off readout and T35 sign-off after the ECO).
+- The project's own checks on T35's final database after the second changed-net ECO round: flat timing fails in func at SS (setup -122.9 ps) and at FF (hold -10.1 ps) and in shift at FF (hold -10.1 ps), and passes in shift at SS (setup +877.3 ps), every loaded driver annotated (runs/top_route.rst, T35 sign-off after the second round). The SLVT share was not run on it (1.71% after the first round); the scan shift check was run on it and its result is in runs/top_route.rst if it ended before this README's commit, else not; it passed on T35's router database (15 of 15 chains, 68,374 scan flops).
 - On a free machine the lane takes 3 h 20 min from synthesis to its hand-off views (L15; L16 took 3 h 43 min beside other work). The top now starts from those views and takes about 1 h 20 min to its global route (T33), 1 h 13 min for its detailed route (T35), 1 h 22 min for its routed ECO with one changed-net round, 6 min for the final report and GDS, and 43 to 50 min for a whole sign-off run, drc most of it (T35); so `make signoff` from an empty build/ takes more than one session and has not been run to its end.
 - The top bench cannot read STATUS sooner than 7 to 8 `core_clk` cycles after a beat transfers, so a framing flag recorded at cycle 5 to 7 would pass where the datasheet allows four; the CU-number flag can come exactly four cycles after the transfer, with no margin; VOID_COUNT is read 1,000 cycles after the error, not at its 500-cycle limit; and the bench's first ordinary-traffic case takes the CU as not started because of a lane latency that it does not observe (runs/function.rst).
 - The lane flow has no fanout cap, so nets of 100 loads and more reach routing and need the routed ECO's split.
@@ -163,6 +175,18 @@ ASAP7 platform of OpenROAD-flow-scripts.
 | `make checks-lane` | the project's own checks on the routed lane |
 | `make top-place`, `make top-grt`, `make top-drt`, `make top-eco`, `make top-finish`, `make top-views` | top flow stages (as the lane's) and its views, all on the lane's hand-off views, which `top-final-views` checks before the routed ECO |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project checks |
+
+The top's routed ECO reads the router's database by default. A round on a
+kept routed database is run with `make top-eco RDO_ECO_IN=/absolute/path.odb`;
+a stage's inputs are the committed files, not these make-line settings, so a
+round on another database needs a changed stage script or a removed eco
+stamp to run again. `RDO_ECO_HOLD_MARGIN` and `RDO_ECO_SETUP_MARGIN` set the
+round's repair margins in ps (15 and 10 by default), `RDO_TOP_ECO_ROUTE`
+its routing (`changed`, `full` or `none`), and `RDO_TOP_ECO_ESTIMATE=1`
+placement estimates for its new nets. T35's final database came from two
+changed-net rounds: the first with the stage of commit dc19e4e on the
+router's database, the second with the stage of commit dd43909 on the
+first's routed database (runs/top_route.rst).
 
 `build/` holds every result and is rebuilt from the committed files. A stage
 reruns only when the content of its inputs changes; the lane's hand-off
