@@ -94,7 +94,7 @@ the ports). The layout figures of the top from T21 to T33 come from the
 RTL before that change, T34's and T35's from the RTL after it; the top's
 sign-off figures are those of T35 after the first round of its changed-net
 routed ECO (flow of commit dc19e4e, recorded) and after the second round
-(flow of commit dd43909, not recorded). CI passed at commit d2a47c5.
+(flow of commit dd43909, not recorded). CI passed at commit e938220.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -141,7 +141,7 @@ Closed:
 - the routed ECO can route only the nets that it changed (the default since commit 0543185) and resumes from its database before the detailed route after a stop on a pin without access point; routing every net on a scan flop's SE or SI pin with them (commit dc19e4e), T35's round routed in one try to 0 violations, after two tries without them had stopped on the SE pins of untouched nets;
 - the ECO's swap pass gives the cells that drive failing setup paths the next lower threshold voltage of the same footprint, with no routing: on T35 it took setup from -75.9 to -11.5 ps with 66 swaps, and from -36.6 to -14.4 ps on the router database in a probe;
 - the routed ECO's second changed-net round (flow of commit dd43909): the `scan_en` tree cut to 12 buffers deep by BUFx16f branches (77 buffers; flow/rdo/eco_scan_en.tcl), the clock split of a trunk net limited to its register pins, and hold repaired to 15 ps; sign-off's hold and shift setup pass at every corner on its final database, every register clock pin is within 60 ps at TT, and the flat timing check's shift mode passes at SS (runs/top_route.rst, T35 sign-off after the second round);
-- CI passed at commits cb875d1, 16feaa0, eab0d44, 5a4bda0 (the ninth RTL change with its constraints and flow), b210488 (T35's routing-stage and ECO hooks), 248fa79, dc19e4e (the ECO's port, scan_en, changed-net and swap steps and the flat timing check's port fix) and d2a47c5 (with T35's recorded sign-off figures), run in a fresh clone with an empty HOME (4 passed, 0 failed, 19 to 22 minutes each): function checks of both levels, the lane flow through placement and the early sign-off of both levels. Later commits change only the run records, the recorded sign-off figures (runs/signoff.csv, written by `signoff run --record`), the pending rows, the layout picture and this README; the early sign-off of T34's placement passed its five checks (lock, placement, constrained, exceptions, sdc);
+- CI passed at commits cb875d1, 16feaa0, eab0d44, 5a4bda0 (the ninth RTL change with its constraints and flow), b210488 (T35's routing-stage and ECO hooks), 248fa79, dc19e4e (the ECO's port, scan_en, changed-net and swap steps and the flat timing check's port fix), d2a47c5 (with T35's recorded sign-off figures) and e938220 (the ECO's second-round steps), run in a fresh clone with an empty HOME (4 passed, 0 failed, 19 to 22 minutes each): function checks of both levels, the lane flow through placement and the early sign-off of both levels. Later commits change only the run records, the pending rows, this README and the top's ECO stage script (flow/rdo/eco_stage_top.tcl: the placement estimates made optional, commit 249ca83), which CI does not run; the early sign-off of T34's placement passed its five checks (lock, placement, constrained, exceptions, sdc);
 
 Open:
 
