@@ -104,7 +104,7 @@ routed ECO (flow of commit dc19e4e, recorded) and after the second round
 | throughput | one CU per 800 cycles | 458 cycles per CU (lane sign-off bench), 460 (top bench workload) | L14 |
 | decision loop | 7 cycles at most | 6 cycles from the lane's cost to the next header | RTL, spec 10.1 |
 | port budgets | MC 360, FF 450, EC 410, LF 360, AXI 910 ps | in the SDC of each mode; the lane's sign-off passes its port checks (L14) | L14 |
-| SLVT share | 28% of cells at most | lane 0.36% (L14), top 1.71% after T35's routed ECO (T35) | L14, T35 |
+| SLVT share | 28% of cells at most | lane 0.36% (L14), top 1.70% after T35's second ECO round, 1.71% after the first (T35) | L14, T35 |
 | lane utilization | 52% at RTL freeze | 52.2% placed, 54.7% after the clock tree (L14) | L14 |
 | top outline and channels | 2:1, channels 12 um at most | 601.6 x 300.8 um, channels under 12 um | T9 |
 | static IR drop | lane 0.5%, top 1.5% | lane 0.28% (L14); top 1.46% VSS, an early estimate | L14, I2 |
@@ -152,7 +152,7 @@ Open:
 - The routing stage's new steps (commit e8c41d5) fixed the input-port paths at global route (`ff_valid` into the frame fetch entries from -55.0 ps to met), but the entries' gates were delayed by BUFx4 steps of 26.4 ps against a clocks-check window of 45.45 ps, so entry 1 got one buffer only.
 - The cfg_clk balance meets the 30 ps at the clock tree (T34: 5.4 ps to spare at SS, after one stop), and crossings passes on the routed T35; the BUFx12f steps (0.40 ps from FF to SS for each ps at SS in T34) leave little room if a later tree needs more of them.
 - Global route is optimistic on the top's long data nets, and its estimate misreads some clock nets: from T35's global route (-3.1 ps with the SDC read again) to its router database (-36.6 ps) setup lost 34 ps, and hold went from met to -23.0 ps (runs/top_route.rst, T35 routed; Drift from T31's global route to its extraction). The top's own layer set-up takes two thirds of the median drift away; the rest is left to the routed ECO.
-- The project's own checks on T35's final database after the second changed-net ECO round: flat timing fails in func at SS (setup -122.9 ps) and at FF (hold -10.1 ps) and in shift at FF (hold -10.1 ps), and passes in shift at SS (setup +877.3 ps), every loaded driver annotated (runs/top_route.rst, T35 sign-off after the second round). The SLVT share was not run on it (1.71% after the first round); the scan shift check was run on it and its result is in runs/top_route.rst if it ended before this README's commit, else not; it passed on T35's router database (15 of 15 chains, 68,374 scan flops).
+- The project's own checks on T35's final database after the second changed-net ECO round: flat timing fails in func at SS (setup -122.9 ps) and at FF (hold -10.1 ps) and in shift at FF (hold -10.1 ps), and passes in shift at SS (setup +877.3 ps), every loaded driver annotated (runs/top_route.rst, T35 sign-off after the second round). The SLVT share passes on it (1.70% of 45,891 cells, run by hand); the scan shift check was run on it and its result is in runs/top_route.rst if it ended before this README's commit, else not; it passed on T35's router database (15 of 15 chains, 68,374 scan flops).
 - On a free machine the lane takes 3 h 20 min from synthesis to its hand-off views (L15; L16 took 3 h 43 min beside other work). The top now starts from those views and takes about 1 h 20 min to its global route (T33), 1 h 13 min for its detailed route (T35), 1 h 22 min for its routed ECO with one changed-net round, 6 min for the final report and GDS, and 43 to 50 min for a whole sign-off run, drc most of it (T35); so `make signoff` from an empty build/ takes more than one session and has not been run to its end.
 - The top bench cannot read STATUS sooner than 7 to 8 `core_clk` cycles after a beat transfers, so a framing flag recorded at cycle 5 to 7 would pass where the datasheet allows four; the CU-number flag can come exactly four cycles after the transfer, with no margin; VOID_COUNT is read 1,000 cycles after the error, not at its 500-cycle limit; and the bench's first ordinary-traffic case takes the CU as not started because of a lane latency that it does not observe (runs/function.rst).
 - The lane flow has no fanout cap, so nets of 100 loads and more reach routing and need the routed ECO's split.
