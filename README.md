@@ -152,7 +152,7 @@ Open:
 - The routing stage's new steps (commit e8c41d5) fixed the input-port paths at global route (`ff_valid` into the frame fetch entries from -55.0 ps to met), but the entries' gates were delayed by BUFx4 steps of 26.4 ps against a clocks-check window of 45.45 ps, so entry 1 got one buffer only.
 - The cfg_clk balance meets the 30 ps at the clock tree (T34: 5.4 ps to spare at SS, after one stop), and crossings passes on the routed T35; the BUFx12f steps (0.40 ps from FF to SS for each ps at SS in T34) leave little room if a later tree needs more of them.
 - Global route is optimistic on the top's long data nets, and its estimate misreads some clock nets: from T35's global route (-3.1 ps with the SDC read again) to its router database (-36.6 ps) setup lost 34 ps, and hold went from met to -23.0 ps (runs/top_route.rst, T35 routed; Drift from T31's global route to its extraction). The top's own layer set-up takes two thirds of the median drift away; the rest is left to the routed ECO.
-- The project's own checks on T35's final database after the second changed-net ECO round: flat timing fails in func at SS (setup -122.9 ps) and at FF (hold -10.1 ps) and in shift at FF (hold -10.1 ps), and passes in shift at SS (setup +877.3 ps), every loaded driver annotated (runs/top_route.rst, T35 sign-off after the second round). The SLVT share passes on it (1.70% of 45,891 cells, run by hand); the scan shift check was run on it and its result is in runs/top_route.rst if it ended before this README's commit, else not; it passed on T35's router database (15 of 15 chains, 68,374 scan flops).
+- The project's own checks on T35's final database after the second changed-net ECO round: flat timing fails in func at SS (setup -122.9 ps) and at FF (hold -10.1 ps) and in shift at FF (hold -10.1 ps), and passes in shift at SS (setup +877.3 ps), every loaded driver annotated (runs/top_route.rst, T35 sign-off after the second round). The SLVT share passes on it (1.70% of 45,891 cells, run by hand); the scan shift check passes on it (15 of 15 chains, 68,374 scan flops, with the `scan_en` tree rebuilt), as it did on T35's router database.
 - On a free machine the lane takes 3 h 20 min from synthesis to its hand-off views (L15; L16 took 3 h 43 min beside other work). The top now starts from those views and takes about 1 h 20 min to its global route (T33), 1 h 13 min for its detailed route (T35), 1 h 22 min for its routed ECO with one changed-net round, 6 min for the final report and GDS, and 43 to 50 min for a whole sign-off run, drc most of it (T35); so `make signoff` from an empty build/ takes more than one session and has not been run to its end.
 - The top bench cannot read STATUS sooner than 7 to 8 `core_clk` cycles after a beat transfers, so a framing flag recorded at cycle 5 to 7 would pass where the datasheet allows four; the CU-number flag can come exactly four cycles after the transfer, with no margin; VOID_COUNT is read 1,000 cycles after the error, not at its 500-cycle limit; and the bench's first ordinary-traffic case takes the CU as not started because of a lane latency that it does not observe (runs/function.rst).
 - The lane flow has no fanout cap, so nets of 100 loads and more reach routing and need the routed ECO's split.
