@@ -146,7 +146,7 @@ Closed:
 Open:
 
 - The top is not signed off. Its last sign-off run, after the second changed-net ECO round (flow of commit dd43909), leaves slack, clocks and electrical open: func setup -118.7 ps at SS on 144 endpoints (lane 1's `rrd_data[41]` driving 62 fF to an AO22x2, 559.3 ps through it; a split buffer's input net reading 438.8 ps of wire delay into `u_stream/g_read_addr[*].crd_addr_q[8]`; the frame fetch entries from `ff_valid`, -30 to -38 ps), `stream_port_rst_n_q` and one other port register 47.5 ps after the core_clk mean at FF against 45.45 ps, and 102 pins over the 320 ps slew limit, the worst 1.229 ns (`u_stream/_13647_/A2`, the same lane output). Its record check fails against the figures recorded from the first round (runs/top_route.rst, T35 sign-off after the second round). The recorded run, after the first round, had setup -11.6 ps and 63 slew pins, with hold, shift setup and clock slew open.
-- The routed ECO does not converge: each round meets its own margins before its route, and the route undoes them. The first changed-net round read -75.9 ps of setup after its route (-11.5 ps after its swap pass), the second -210.9 ps (-118.7 ps after its swap pass, with 2,458 hold buffers and 77 scan_en buffers routed), and a full route of the die -95.9 ps. The worst nets after the second round join the north band to the channel between the lane rows, or to a lane's pins, across a row of lanes, or run 181 um along the band (cell origins read from the DEF; the wires' layers and lengths were not measured), so their cure lies in the placement of the stream unit's logic or in buffering at the lane pins rather than in another round. A third round on the second's database stopped in the slew split's insert_buffer with EST-0104 (inconsistent parasitics state) with placement estimates in place, whose cause was not read; started again without them, its repair_timing left setup at -100.8 ps with 1,001 RSZ-0075 warnings (makeBufferedNet failed: no buffer inserted on the long nets), and it was stopped before its route (runs/top_route.rst, T35 third round, stopped). The ECO's useful-skew step ended the session with signal 11 in three tries until it read every path before its first edit (commit 92fd57e).
+- The routed ECO does not converge: each round meets its own margins before its route, and the route undoes them. The first changed-net round read -75.9 ps of setup after its route (-11.5 ps after its swap pass), the second -210.9 ps (-118.7 ps after its swap pass, with 2,458 hold buffers and 77 scan_en buffers routed), and a full route of the die -95.9 ps. The worst nets after the second round join the north band to the channel between the lane rows, or to a lane's pins, across a row of lanes, or run 181 um along the band and run most of their length on M2 and M3 (ff_valid's port net 179.5 of its 185.8 um on M2; lane 1's `rrd_data[41]` 315.6 of 362.7 um on M2 and M3), so their cure lies in the placement of the stream unit's logic, buffering at the lane pins, or upper layers for long nets, rather than in another round of the same kind (runs/top_route.rst, T35 third round, stopped). A third round on the second's database stopped in the slew split's insert_buffer with EST-0104 (inconsistent parasitics state) with placement estimates in place, whose cause was not read; started again without them, its repair_timing left setup at -100.8 ps with 1,001 RSZ-0075 warnings (makeBufferedNet failed: no buffer inserted on the long nets), and it was stopped before its route (runs/top_route.rst, T35 third round, stopped). The ECO's useful-skew step ended the session with signal 11 in three tries until it read every path before its first edit (commit 92fd57e).
 - The build's top results hold the second round's final database (6_final); the third round's eco stage was left without outputs, so `make top-eco` runs a round again.
 - The lanes' output pins drive long nets in the top (lane 1's `rrd_data[41]`: 62 fF, 373.5 ps of slew at SS), which neither the routing stage nor the ECO buffers near the pin.
 - The routing stage's new steps (commit e8c41d5) fixed the input-port paths at global route (`ff_valid` into the frame fetch entries from -55.0 ps to met), but the entries' gates were delayed by BUFx4 steps of 26.4 ps against a clocks-check window of 45.45 ps, so entry 1 got one buffer only.
